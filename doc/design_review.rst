@@ -1,0 +1,204 @@
+Biyar-AMO design review
+=======================
+
+The slice plan was reviewed against the statement of work before any design
+work. A second review of the revised plan found five more cases (DR-15 to
+DR-19). Each
+finding below has a failing case worked through the plan, and the plan was
+changed for every one that needed it. The covering column names the
+testbench run, model or flow run that must show the fix. All of them are
+planned until they have run, and the result column is filled in as they do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 27 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by (planned)
+     - Result
+   * - DR-1
+     - A line's queue mixes kinds. Two CAS_WAITs on different words wait on
+       each other, and a write that wakes only the head leaves the second one
+       parked for ever. A release that hands the lock to a CAS_WAIT at the head
+       leaves the lock held by nobody.
+     - serious
+     - One kind of waiter per line, the other kind is answered RETRY. A release
+       hands the lock to the head of a lock queue, and a write retries every
+       parked CAS_WAIT in arrival order.
+     - protocol model; testbench runs ``lock_handoff``, ``cas_wait``,
+       ``waiter_full``
+     - planned
+   * - DR-2
+     - Two writes wake C1 and then C2, both fail, and putting each back at the
+       head reverses their order. Leaving the woken entry unmarked lets a second
+       write wake it again, so it runs and answers twice.
+     - serious
+     - A woken entry keeps its place, marked in flight, until its retry
+       executes, and a write that finds an entry in flight adds no wake.
+     - protocol model; testbench run ``cas_wait``
+     - planned
+   * - DR-3
+     - An acquire and the owner's release arrive in consecutive cycles. The
+       release's wake reads the park store before the acquire's park is
+       written, so the reissue carries stale contents and the acquire is never
+       answered.
+     - serious
+     - Fixed latency for every operation, one issue per cycle, records in issue
+       order. A park is written in its own record's cycle and its wake comes in
+       a later record.
+     - pipeline model; testbench run ``back_to_back`` (every bank)
+     - planned
+   * - DR-4
+     - Three writes in consecutive cycles each wake a waiter of one bank. With
+       one wake credit per bank the third is back 10 cycles after its write,
+       over the bound of 8.
+     - serious
+     - A wake travels in the record of the operation that causes it, and a
+       retried CAS_WAIT carries the next wake, so there is no wake queue. The
+       round trip is 5 cycles, 6 when the spacing rule delays it.
+     - wake assertion in the top RTL over every run; ``wake_cycles`` from
+       every testbench run
+     - planned
+   * - DR-5
+     - Result queues in the ordering partition for same-line traffic need about
+       12,400 scan flops, about 4,500 um2 against 2,500 um2 for all its cells.
+     - serious
+     - The fixed-latency discipline of DR-3 removes the queues. The partition
+       selects the one valid record each cycle.
+     - first synthesis (cells and flops per level); testbench run ``sameline``
+     - planned
+   * - DR-6
+     - A response port with a registered ready sees a stall a cycle late, so it
+       overwrites, repeats or halves responses.
+     - serious
+     - The response port is valid only, as the statement of work gives the
+       handshake to the request port alone. The fabric takes one response per
+       cycle.
+     - testbench run ``workload`` (every tag answered once, one response per
+       cycle)
+     - planned
+   * - DR-7
+     - A reset of one clock domain alone puts the configuration handshake out of
+       step, so the core loads reset values or performs a write whose AHB access
+       ended with ERROR.
+     - serious
+     - Both ends of each handshake take both resets, each through its own
+       domain's synchronizer. The core's copy of ``CTRL`` and the counters take
+       the core reset only.
+     - testbench runs ``ahb_reset`` (odd and even number of writes),
+       ``core_reset`` (during an AHB write); sign-off crossing check
+     - planned
+   * - DR-8
+     - A core reset clears the line register while it holds a dirty line, and
+       writes that were already answered are lost.
+     - minor
+     - The line register keeps its contents through a core reset and is
+       written back at the start of the metadata sweep.
+     - testbench run ``core_reset`` (write, reset mid-stream, read back)
+     - planned
+   * - DR-9
+     - With all five partitions in one row, a far bank's 700 result wires must
+       turn in a 12 um channel, 91% of the tracks before any strap or via.
+     - serious
+     - Banks in two columns around the ordering partition, every result edge
+       facing it across a 12 um channel.
+     - top global route (overflow, congestion map); floorplan target check
+     - planned
+   * - DR-10
+     - Under full scan every flop is a 0.3645 um2 scan flop, and the bank's
+       registers alone fill its planned cell area.
+     - serious
+     - Partitions sized from a register inventory at scan-flop area plus logic
+       at 54%. Bank 196 x 92 um, ordering partition 90 x 194 um, outline about
+       530 x 265 um.
+     - first synthesis (area per level); placed utilization of each partition
+     - planned
+   * - DR-11
+     - With 360 ps of insertion delay on the ring's second stage, the path to
+       ``ring_out`` appeared to need 614 ps against 560 ps.
+     - serious as reported, resolved
+     - Port budgets count from the mean clock arrival, so insertion delay
+       cancels and the path needs about 254 ps. The top tree holds every top
+       register within 5% of the period of the mean.
+     - top sign-off timing of ``ring_out``; sign-off port skew
+     - planned
+   * - DR-12
+     - A 64 um south strip at 60% use has 1,400 tracks for 1,400 wires before
+       wakes, clock and repeater vias.
+     - minor
+     - With the floorplan of DR-9 the strip carries only the issue bus and the
+       response drop, and ``u_request`` sits under the ordering partition.
+     - top global route (congestion in the south strip)
+     - planned
+   * - DR-13
+     - The SRAMs' typical-only hold of 50 ps, with derate and uncertainty, needs
+       about two buffers on every SRAM input at the fast corner, 6 to 8% more
+       cells than budgeted.
+     - minor
+     - Counted in the area inventory of DR-10.
+     - hold repair cell count at the first clock tree run of each partition
+     - planned
+   * - DR-14
+     - A hot lock has one more acquirer than ``WAITERS``. If that acquire held
+       ``req_ready`` low, the owner's release queued behind it could never
+       enter and the slice would deadlock.
+     - decision
+     - An attempt that would park in a full bank is answered RETRY and the
+       request port keeps flowing.
+     - testbench run ``waiter_full`` (fill a bank, RETRY answers, the release
+       behind them completes)
+     - planned
+   * - DR-15
+     - An asynchronously asserted core reset can clear the registers that drive
+       an SRAM's write enable and address in mid-cycle, so a write under way
+       lands partly or at a wrong address. The kit's scan flop has no
+       asynchronous reset either.
+     - serious
+     - Both edges of every reset are synchronized and every flop uses a
+       synchronous reset, so SRAM write controls change only on timed edges.
+     - four-state reset simulation; testbench run ``core_reset``; sign-off
+       crossing check
+     - planned
+   * - DR-16
+     - In a retry pass C2 succeeds after C1 has failed. The pass goes on from
+       C3, so C1 is not retried although C2's write may let it succeed, and it
+       waits until some other write comes, perhaps never.
+     - serious
+     - A successful retry restarts the pass at the head of the remaining queue,
+       which also covers any pending rescan.
+     - protocol model; testbench run ``cas_wait``
+     - planned
+   * - DR-17
+     - During a hand-off the releasing owner sends a second release. It still
+       matches the owner field, so it frees the lock or wakes the head again,
+       and the lock is granted twice or is both free and granted.
+     - serious
+     - The owner field is cleared for the hand-off and the queue state becomes
+       LOCKQ_HANDOFF. Any release during the hand-off is answered ERROR and
+       wakes nothing.
+     - protocol model; testbench run ``lock_handoff``
+     - planned
+   * - DR-18
+     - A CAS_WAIT in the middle of its queue succeeds on retry. With next
+       pointers only, its predecessor is unknown, so it cannot be unlinked in
+       its execute cycle and the queue breaks or keeps an answered entry.
+     - serious
+     - The waiter table is doubly linked, with a previous pointer per entry
+       (64 x 6 = 384 more flops per bank).
+     - protocol model; pipeline model; testbench run ``cas_wait``; first
+       synthesis flop count
+     - planned
+   * - DR-19
+     - With ``hresetn`` released through a synchronizer, the slave leaves reset
+       two ``hclk`` cycles after the bus does. A transfer in the first cycle
+       after release is ignored while the master takes it as done.
+     - serious
+     - ``hresetn`` must be synchronous to ``hclk`` at both edges, and the
+       ``hclk`` domain uses it directly as a synchronous reset, so the first
+       address phase is captured.
+     - testbench run ``ahb_reset`` (access in the first cycle); sign-off
+       crossing check
+     - planned

@@ -1,0 +1,678 @@
+Biyar-AMO slice plan
+====================
+
+The Biyar-AMO slice executes atomic operations and locks for one HBM channel of
+the accelerator's fabric endpoint. It is the home of a 64 KB synchronization
+region, 1,024 lines of 64 bytes, which four bank partitions share by the two
+low bits of the line number. A bank executes one compare-and-swap, swap or
+lock operation per 800 MHz cycle. Attempts that must wait are parked in one
+ordering partition and reissued in arrival order when their line changes.
+The slice is built in the ASAP7 kit as three levels: the top ``amo_slice``,
+four instances of the hardened ``amo_bank`` and one of the hardened
+``amo_order``. It holds about 113,000 placed cells and 26 SRAM macros
+(statement of work, section Scope).
+
+What the slice does at its ports, and the rules for the operations, locks and
+waiters, are given in the Biyar-AMO slice interface. This document covers
+how the slice is built. Every figure below that is not quoted from the
+statement of work is an estimate and is marked as such, and the first
+synthesis replaces it.
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 48 18
+
+   * - Instance
+     - Module
+     - Contents
+     - Cells (estimate)
+   * - ``u_bank0`` to ``u_bank3``
+     - ``amo_bank``
+     - input register, SRAM access, read data register, execute and line
+       register, waiter table, result register
+     - 20,000 each
+   * - ``u_order``
+     - ``amo_order``
+     - record select and register, park store, response output register,
+       reissue register
+     - 18,000
+   * - ``u_request``
+     - ``amo_request``
+     - input buffer, bank steering, spacing rule, reissue queue, issue
+       multiplexer
+     - 15,000 for the top units together
+   * - ``u_ring``
+     - ``amo_ring``
+     - the write-data ring's two register stages
+     -
+   * - ``u_reset``
+     - ``amo_reset``
+     - reset synchronizers
+     -
+   * - ``u_ahb``
+     - ``amo_ahb``
+     - AHB-Lite slave, ``CTRL`` and its core copy, the handshakes
+     -
+   * - ``u_counters``
+     - ``amo_counters``
+     - the nine event counters
+     -
+
+The cell counts are those of the statement of work, section Scope. SRAMs,
+clock gates and synchronizers sit behind the wrappers ``sram_256x128``,
+``sram_256x32``, ``clock_gate`` and ``synchronizer``.
+
+
+Pipeline
+--------
+
+Every operation takes a fixed number of cycles from issue to response, so
+bank records arrive at the ordering partition in issue order, at most one per
+cycle, and the ordering partition needs no queue or arbiter. Edge *k* loads
+the register of cycle *k*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - Edge
+     - Unit
+     - Register loaded
+   * - 0
+     - ``u_request``
+     - input buffer takes the accepted request
+   * - 1
+     - bank
+     - input register (issued from ``u_request`` across the slice)
+   * - 2
+     - bank
+     - SRAM address and enables sampled
+   * - 3
+     - bank
+     - read data register
+   * - 4
+     - bank
+     - execute register and line register (forwarding source)
+   * - 5
+     - bank
+     - result register, which drives the ``rec_*`` outputs
+   * - 6
+     - ``u_order``
+     - record register (one-hot select of the four bank records)
+   * - 7
+     - ``u_order``
+     - response output register (``rsp_valid``); park store written or read
+   * - 8
+     - ``u_order``
+     - reissue register (park store read data)
+   * - 9
+     - bank
+     - input register takes the reissue (10 if ``u_request`` must hold it)
+
+An uncontended request thus answers 7 cycles after acceptance, against the
+bound of 10, and a wake decided at edge 4 reissues at edge 9 or 10, 5 or 6
+cycles against the bound of 8 (statement of work, section Requirements).
+
+``u_request`` issues at most one operation per cycle over one payload bus
+shared by the four banks, with a valid per bank. It keeps new requests in
+acceptance order and applies the spacing rule. A bank may take an operation
+unless it took one in the previous cycle on a different line. Reissues go
+ahead of new requests. The ordering partition presents each reissue for one
+cycle without back-pressure. ``u_request`` issues it at once if it can and
+otherwise holds it in a two-entry reissue queue, oldest first, and issues no
+new request while a reissue waits. The exact issue rules are in the interface
+document, section Order and timing.
+
+Inside the bank, an operation on the same line as the operation issued to the
+bank in the previous cycle takes its line from the execute register by
+forwarding and does not read the SRAMs. Any other operation reads the line's
+four data SRAMs and its metadata SRAM at edge *I* + 1, where *I* is its
+input-register edge. The line register holds the most recently executed line,
+its metadata and a dirty bit. When an operation on another line executes at
+*I* + 3, the old line, if dirty, has been written back at *I* + 2 from the
+line register. The spacing rule keeps that edge free of reads, and a read of
+a line always follows any earlier write-back of the same line. The
+one-cycle loop from the execute register through the 64-bit compare and the
+queue update back to the execute register is the bank's critical path
+(statement of work, section Known risks).
+
+A bank result is one record. It carries a response, a park (the whole attempt,
+for the park store at slot {bank, entry}) or a wake (the slot to reissue),
+and never a park and a wake together. A response can go with either. The
+ordering partition writes a park at edge 7 of its own record and reads a wake
+at edge 7 of a later record, so a slot is always written before it is read.
+
+
+Line metadata and waiter table
+------------------------------
+
+Each line has a 32-bit metadata word in the bank's 256 x 32 SRAM.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [0]
+     - lock
+     - 1 while the lock is held or being handed off
+   * - [16:1]
+     - owner
+     - the lock's owner, 0 during a hand-off
+   * - [22:17]
+     - head
+     - waiter entry at the head of the queue
+   * - [28:23]
+     - tail
+     - waiter entry at the tail
+   * - [31:29]
+     - qstate
+     - queue state, below
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Code
+     - qstate
+     - Meaning
+   * - 0
+     - EMPTY
+     - no waiters
+   * - 1
+     - LOCKQ
+     - lock waiters, no hand-off
+   * - 2
+     - LOCKQ_HANDOFF
+     - the lock is being handed to the head, which is in flight
+   * - 3
+     - CASQ
+     - CAS_WAITs parked, no pass running
+   * - 4
+     - CASQ_PASS
+     - a retry pass is running, with exactly one entry in flight
+   * - 5
+     - CASQ_RESCAN
+     - a pass is running and a write has executed since it started, so a
+       new pass starts at the head when this one ends
+
+Codes 6 and 7 are unused. An all-zero word is a free lock with an empty
+queue, which is what the reset sweep writes.
+
+The waiter table is in flip-flops, ``WAITERS`` entries per bank (32 to 64, 64
+planned). Each entry has a state (free, parked or in flight), a 6-bit next
+pointer and a 6-bit previous pointer, so an entry can leave from the middle
+of its queue in one execute cycle (DR-18). A find-first-free picks the entry
+for a park. The bank executes the operations as follows, where a write is a
+successful CAS or CAS_WAIT or any swap.
+
+* New LOCK_ACQUIRE. Grant if lock is 0 and qstate is EMPTY. Otherwise park at
+  the tail if qstate is EMPTY, LOCKQ or LOCKQ_HANDOFF and an entry is free
+  (EMPTY becomes LOCKQ). Otherwise answer RETRY.
+* LOCK_RELEASE. If lock is 1, qstate is not LOCKQ_HANDOFF and the owner
+  matches, answer OK. With qstate LOCKQ, mark the head in flight, clear the
+  owner, set LOCKQ_HANDOFF and wake the head. Otherwise clear lock and owner.
+  Any other release is answered ERROR and changes nothing.
+* Reissued LOCK_ACQUIRE (always the head, in LOCKQ_HANDOFF). Set the owner,
+  unlink and free the entry, set LOCKQ if entries remain or EMPTY if not, and
+  answer GRANTED.
+* New CAS, CAS_WAIT or swap. On a write, CASQ wakes the head, marks it in
+  flight and becomes CASQ_PASS, CASQ_PASS becomes CASQ_RESCAN, and other
+  states are unchanged. A failed CAS answers CAS_FAIL. A failed CAS_WAIT parks
+  at the tail if qstate is EMPTY or a CASQ state and an entry is free (EMPTY
+  becomes CASQ), and otherwise answers RETRY.
+* Reissued CAS_WAIT at entry *e*. On success, answer OK, unlink *e* through
+  its previous and next pointers and free it. If entries remain, wake the
+  head and set CASQ_PASS, otherwise set EMPTY. On failure, leave *e* parked
+  in place. If *e* has a next entry, wake it. If *e* is the tail, CASQ_RESCAN
+  wakes the head and becomes CASQ_PASS, and CASQ_PASS becomes CASQ.
+* Invalid opcode. Answer ERROR and change nothing.
+
+
+Memories
+--------
+
+All 26 macros are single-port, with one read or one write per cycle, and
+have their pins on M4 along the west edge. Read data is valid only in the
+cycle after a read, so it is registered or used in that cycle alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 20 16 22
+
+   * - Use
+     - Count
+     - Macro
+     - Size (um)
+     - Power at full load
+   * - bank line data, one 128-bit quarter of each line per macro
+     - 16
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 2.5 mW each
+   * - bank line metadata
+     - 4
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 0.8 mW each
+   * - park store payload ({mask, cmp, data}, 640 bits per slot)
+     - 5
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 2.5 mW each
+   * - park store slot metadata ({tag, word, line, op})
+     - 1
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 0.8 mW each
+
+Data macro *q* of a bank holds line bits [128\ *q* + 127 : 128\ *q*]. Park
+store macro *q* holds bits [128\ *q* + 127 : 128\ *q*] of {mask, cmp, data},
+and the 256 x 32 holds {3'b0, tag, word, line, op}. The macros have a typical
+timing view only (clock to output 218 ps, setup and hold 50 ps), so their
+paths carry a 10% derate and every timing figure that rests on them is an
+estimate.
+
+
+Floorplan
+---------
+
+The partitions are sized from a register inventory. Under full scan every
+flip-flop becomes a scan flop of 0.3645 um2. Other cells are counted at
+0.1 um2 on average, and utilization is the area of cells and macros over the
+partition's area, as the placer reports it. Partitions start at 54%
+(statement of work, section Requirements). All figures in this section are
+estimates.
+
+.. list-table:: Register inventory (estimate, ``WAITERS`` = 64)
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Bank register
+     - Flip-flops
+   * - input register
+     - 677
+   * - payload at edges *I* + 1 and *I* + 2
+     - 1,354
+   * - read data register (4 x 128 + 32)
+     - 544
+   * - line register (data, metadata, line, dirty)
+     - 553
+   * - execute record
+     - 683
+   * - result register
+     - 683
+   * - waiter table, 64 x (2 + 6 + 6)
+     - 896
+   * - sweep counter and control
+     - 30
+   * - total
+     - 5,420
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Ordering partition register
+     - Flip-flops
+   * - record register
+     - 685
+   * - response output register
+     - 531
+   * - reissue register
+     - 678
+   * - slot held across the park store read, event strobes
+     - 20
+   * - total
+     - 1,914
+
+.. list-table:: Partition area (estimate)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * -
+     - Bank
+     - Ordering partition
+   * - flip-flops x 0.3645 um2
+     - 1,976 um2
+     - 698 um2
+   * - other cells (planned count less flops) x 0.1 um2
+     - 14,580, 1,458 um2
+     - 16,086, 1,609 um2
+   * - macros
+     - 5,969 um2
+     - 7,374 um2
+   * - total placed area
+     - 9,403 um2
+     - 9,681 um2
+   * - area at 54%
+     - 17,413 um2
+     - 17,928 um2
+   * - drawn
+     - 196 x 92 um (18,032 um2)
+     - 90 x 194 um (17,460 um2)
+   * - utilization as drawn
+     - 52%
+     - 55%
+
+The planned cell counts are larger than a count from the functions would
+suggest. The bank's byte merge, forwarding, compare, waiter logic and about
+1,200 hold buffers on its SRAM inputs (DR-13) come to about 8,000 cells, and
+the ordering partition's record select, control and hold buffers to about
+4,000, since it holds no queues (DR-5). On those counts both partitions would
+be near 48% as drawn. The floorplan keeps the larger figures until synthesis
+settles them.
+
+The bank is 92 um tall so that its 84 um data macros stand upright with 4 um
+above and below. Its four data macros stand in two facing pairs with their
+pins in shared channels, and the logic sits between them, the request pins on
+the south edge and the result pins on the edge that faces the ordering
+partition. The ordering partition's height matches the bank column.
+
+The partitions stand in three columns. Banks 0 and 1 form the west column,
+bank 0 to the north. Banks 2 and 3 form the east column, mirrored about the
+y axis. The ordering partition is in the middle. Every bank's result pins face
+the ordering partition across a 12 um plain channel, so all four records
+reach it in one cycle, and a 12 um channel separates the two rows of banks.
+The columns add up to 196 + 12 + 90 + 12 + 196 = 506 um.
+
+A north band holds the ring, ``u_ahb``, ``u_counters`` and the clock entry.
+The ring cannot cross the partitions, which own M1 to M6 and leave M7 to
+vertical top wiring, so its 576 wires run west to east in the band on M4 and
+M6. Those layers give 20.8 and 15.6 tracks per um, 21.9 wires per um at 60%
+use, so the ring needs 26.3 um. The band is 30 um. Ring stage 1 stands at
+about a third of the width and stage 2 at two thirds, each in a column of
+576 flip-flops about 15 um wide placed by script.
+
+A south strip holds ``u_request`` under the ordering partition, the issue bus
+out to both columns and the response wires from the ordering partition's south
+edge to the pins below it. The issue bus (677 payload bits and four valids)
+runs both west and east on M4 and M6 and needs 681 / 21.9 = 31 um. Its
+2,776 flip-flops (two input buffer entries, two reissue queue entries and the
+spacing state) need about 2,000 um2 at 54%, 22 um under the 90 um width of the
+ordering partition. The strip is 40 um, which leaves about 9 um for the pin
+rows and port registers along the south edge. The south banks take the issue
+bus straight from the strip. The north banks take it on M7 over the south
+banks, 681 wires on 73 um of the bank's width at 60% use, down into the
+channel between the rows.
+
+The rows add up to 30 + 196 + 40 = 266 um. A 2:1 outline on that height is
+532 um wide, 26 um more than the columns need, which leaves about 12 um
+between each bank column and the west or east edge. Rounded, the first
+estimate of the outline is 530 x 265 um (0.14 mm2), long side south. The
+first synthesis replaces these figures and the outline is fixed at RTL
+freeze (statement of work, section Requirements).
+
+.. list-table:: Pins (estimate)
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Edge
+     - Pins
+     - Placement
+   * - north
+     - 149
+     - AHB, clocks, resets and scan, about the centre
+   * - south
+     - 1,220
+     - request pins (689) west of centre, response pins (531) under the
+       ordering partition
+   * - west
+     - 576
+     - ``ring_in`` within the north band, on M4 and M6
+   * - east
+     - 576
+     - ``ring_out`` within the north band, on M4 and M6
+
+The ring pins use about half of the M4 and M6 tracks over the band's height.
+If that proves too dense, part of them can move down into the side margin and
+reach the band on M5 and M7. On the partitions, each bank's 683 result pins
+take 20% of the M4 and M6 tracks on its 92 um facing edge, and the ordering
+partition's south edge carries the response and reissue buses, 1,209 pins on
+M3 and M5, 28% of the tracks over 90 um.
+
+
+Clocking
+--------
+
+``core_clk`` (800 MHz) and ``hclk`` (500 MHz) are asynchronous to each other,
+and both run at 100 MHz in scan shift. ``core_clk`` enters at the north centre.
+The top's tree runs along the north band and reaches each partition's clock
+pin and the south strip over the partitions on M7. It is balanced to the
+partitions' insertion delay, taken from their timing views, so that every top
+register switches with the partitions' registers. Port registers then sit
+within 5% of the period (62.5 ps) of the mean clock arrival, and the port
+budgets, which count from that mean, need no allowance for insertion delay.
+``hclk`` has a local tree in the north band, where all its registers are.
+
+Clock gates are the kit's ICG cell behind ``clock_gate``, with the test enable
+on ``scan_en``. The ring's registers are never gated.
+
+The crossings between the clocks are the reset synchronizers, the ``CTRL``
+write handshake from ``hclk`` to the core, the read handshake for
+``CTRL_CORE`` and the counters in the other direction, and the core-in-reset
+and sweep flags into ``hclk``. A handshake is a toggle with held data, passed
+through ``synchronizer``.
+
+
+Resets
+------
+
+Every flip-flop has a synchronous reset or none, because the kit's scan flop
+has no asynchronous reset and because SRAM write controls must change only on
+timed edges (DR-15).
+
+``core_rst_n`` is asynchronous at both edges. ``u_reset`` passes it through a
+two-flop synchronizer on ``core_clk`` whose flops have no reset, and the
+synchronized reset goes to the four banks, the ordering partition and the
+core-domain top units as their ``core_rst_n``. ``hresetn`` must be
+synchronous to ``hclk`` at both edges, and the ``hclk`` domain uses it
+directly as a synchronous reset, so an AHB transfer in the first cycle after
+its release is captured (DR-19). ``hresetn`` reaches the core domain through
+a synchronizer, and the synchronized core reset reaches ``hclk`` through
+another, as the core-in-reset flag. Both ends of each handshake take both
+resets, each through its own domain's synchronizer, so a reset of one side
+alone leaves the toggles in step (DR-7). The core's copy of ``CTRL`` and the
+counters take the core reset only. The ring has no reset.
+
+A core reset empties the pipeline, the input buffer and the reissue queue,
+frees every waiter entry and drops the parked attempts. The bank's line
+register keeps its data, line number and dirty bit through the reset, and its
+line is written back at the start of the metadata sweep (DR-8). The sweep then
+writes zero to the 256 metadata words of each bank, and ``sweep_busy`` holds
+``req_ready`` low until every bank has finished. The interface document,
+section Resets, gives what each reset does at the ports.
+
+
+Scan
+----
+
+Every level has full scan. The flow swaps the flip-flops for scan flops after
+the floorplan and stitches the chains by location after a first global
+placement. In RTL the scan outputs are tied low. Each partition has
+``scan_en``, ``scan_in[3:0]`` and ``scan_out[3:0]``, and the top brings them
+out beside its own chains. No chain mixes clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Top scan bits
+     - Chains
+     - Clock
+     - Length (estimate)
+   * - [3:0]
+     - ``u_bank0``
+     - ``core_clk``
+     - 1,355
+   * - [7:4]
+     - ``u_bank1``
+     - ``core_clk``
+     - 1,355
+   * - [11:8]
+     - ``u_bank2``
+     - ``core_clk``
+     - 1,355
+   * - [15:12]
+     - ``u_bank3``
+     - ``core_clk``
+     - 1,355
+   * - [19:16]
+     - ``u_order``
+     - ``core_clk``
+     - 479
+   * - [23:20]
+     - top core domain (ring, ``u_request``, ``u_counters``, core side of ``u_ahb`` and ``u_reset``)
+     - ``core_clk``
+     - 1,080
+   * - [24]
+     - top ``hclk`` domain
+     - ``hclk``
+     - 130
+
+By the same estimate, the top's core-domain chains hold about 4,310
+flip-flops (ring 1,152,
+``u_request`` 2,776, counters 330, the rest in the handshakes and
+synchronizers). One load of the longest chain takes about 1,360 shift cycles,
+14 us at 100 MHz. ``scan_en`` gets a buffer tree of its own.
+
+
+Power
+-----
+
+The partitions have M1 and M2 rails, M5 and M6 straps and their supply pins
+on M6. The top has M7 straps onto the partitions' M6 pins and an M8 and M9
+mesh, and its bumps are given to sign-off as the power sources.
+
+The static drop budget of 2.5% per rail (statement of work, section
+Requirements) is shared out as 1.75% at the top and 0.75% inside each
+partition, since the drops of the two levels add. At the nominal 0.7 V supply
+that is 12.3 mV and 5.3 mV.
+
+At full load the SRAMs take 10.8 mW in each bank and 13.3 mW in the ordering
+partition, 56.5 mW in all. The logic's power is taken from the activity of
+the sustained workload run and is to be filled in from it.
+
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 20 15 20
+
+   * - Mode
+     - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Case analysis
+   * - func
+     - ``core_clk``
+     - 1.25 ns
+     - 40 ps
+     - 8 ps
+     - ``scan_en`` = 0
+   * - func
+     - ``hclk``
+     - 2.0 ns
+     - 50 ps
+     - 8 ps
+     - ``scan_en`` = 0
+   * - shift
+     - ``core_clk``
+     - 10 ns
+     - 40 ps
+     - 8 ps
+     - ``scan_en`` = 1
+   * - shift
+     - ``hclk``
+     - 10 ns
+     - 50 ps
+     - 8 ps
+     - ``scan_en`` = 1
+
+The two clocks are asynchronous in both modes. The port budgets are those of
+the interface document, section Ports. In shift the scan ports have 2.0 ns
+each way. The constraints carry these exceptions, each with its reason:
+``core_rst_n`` is asynchronous, so its path to the first synchronizer stage is
+not timed, and the held data of each handshake has a maximum delay of one
+period of its destination clock, so that it settles before its toggle is
+seen.
+
+Setup is signed off at SS, 0.63 V and 100 C, and hold at SS and at FF
+(0.77 V, 0 C), with a 5% on-chip variation derate, early and late, on cells
+and nets. The SRAM macros carry 10% because their views are typical only.
+SLVT cells stay at most 35% of the cells at every level. Most of them are
+expected in the bank's compare loop, which is kept inside a small placed
+region.
+
+Every partition port is registered close to its pin. The partitions' port
+budgets are derived from the top floorplan as one constraint set per
+partition that holds at all four bank positions (statement of work, section
+Deliverables). The starting split gives each partition about 300 ps inside
+for a port and leaves the top the rest of the period for the wire across the
+slice. This is an estimate and the derived budgets replace it.
+
+The synchronized core reset must reach every core register of the slice
+within one cycle. It is timed as an ordinary path and gets a buffer tree
+from ``u_reset``.
+
+
+Sizing
+------
+
+``WAITERS`` sets each bank's waiter entries within 32 to 64. It is chosen
+from the first synthesis so that the bank comes nearest 20,000 cells and the
+slice nearest 113,000. Every entry adds 14 flip-flops and its share of the
+find-first-free and unlink logic, so the bank's size moves with it. No logic
+is added to reach a size.
+
+.. list-table:: Cell counts (to be filled from the first synthesis run)
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Level
+     - Planned cells
+     - Synthesized cells
+     - Flip-flops
+   * - ``amo_bank`` (each)
+     - 20,000
+     - to be filled from the first synthesis run
+     - to be filled from the first synthesis run
+   * - ``amo_order``
+     - 18,000
+     - to be filled from the first synthesis run
+     - to be filled from the first synthesis run
+   * - ``amo_slice`` top cells
+     - 15,000
+     - to be filled from the first synthesis run
+     - to be filled from the first synthesis run
+   * - slice in all
+     - 113,000
+     - to be filled from the first synthesis run
+     - to be filled from the first synthesis run
+   * - ``WAITERS`` chosen
+     - 64 planned
+     - to be filled from the first synthesis run
+     -
+
+
+Verification
+------------
+
+The park, wake and hand-off protocol is model-checked before the bank and
+ordering RTL is written. One model covers the records and queues and one the
+bank pipeline with its forwarding, line register and spacing rule. Their
+findings, the decisions their writer had to make and what each model leaves
+out are to be added here from the model runs. A reference model of the
+operations drives the scoreboard of the self-checking top-level testbench,
+which checks the interface document and prints the figures listed in its
+section Figures. The design review table lists the testbench and flow runs
+that cover each finding.
