@@ -1,0 +1,20 @@
+# Tool commands
+
+# Synthesis
+SYNTH         := gatesyn
+SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH_THREADS := 4
+SYNTH_RUN      = $(SYNTH) $(SYNTH_SCRIPT) -threads $(SYNTH_THREADS) -platform $(PLATFORM_DIR) -sdc_dir $(SIGNOFF_DIR)
+
+# Place and route
+PNR           := laypnr -no_init -no_splash -exit
+
+# Simulation
+SIM           := poppy sim
+SIM_BUILD     := poppy verilate
+
+# Equivalence
+EQUIV_THREADS := 4
+EQUIV_WALL_S  := 3600
+EQUIV_SCRIPT  := tools/equiv.tcl
+EQUIV_RUN      = tclsh $(EQUIV_SCRIPT) -threads $(EQUIV_THREADS) -wall $(EQUIV_WALL_S) -platform $(PLATFORM_DIR)
