@@ -1,0 +1,112 @@
+# Biyar-AMO build
+
+LEVELS     := amo_bank amo_order amo_slice
+PARTITIONS := amo_bank amo_order
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF_DIR  ?= /opt/signoff
+
+.PHONY: all
+all: synth
+
+.SECONDEXPANSION:
+
+include tools/tools.mk
+
+# RTL of each level, as its design file lists it
+design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+RTL_amo_bank  := $(call design_files,amo_bank)
+RTL_amo_order := $(call design_files,amo_order)
+RTL_amo_slice := $(call design_files,amo_slice)
+
+# Constraints that synthesis reads, with the files they source
+SDC_INPUTS_amo_bank  := constraints/amo_bank.func.sdc constraints/partition_budgets.sdc
+SDC_INPUTS_amo_order := constraints/amo_order.func.sdc constraints/partition_budgets.sdc
+SDC_INPUTS_amo_slice := constraints/amo_slice.func.sdc
+
+# Netlists and constraints for the layout flow
+NETLIST_amo_bank  := build/amo_bank/synth.v
+NETLIST_amo_order := build/amo_order/synth.v
+NETLIST_amo_slice := build/amo_slice/synth.v
+SDC_amo_bank      := constraints/amo_bank.func.sdc
+SDC_amo_order     := constraints/amo_order.func.sdc
+SDC_amo_slice     := constraints/amo_slice.func.sdc
+
+# Stage keys
+# A key file holds a hash of the stage's inputs and command. It is rewritten only
+# when the hash changes, so a stage is redone when content changes, not dates.
+define write_key
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+.PHONY: FORCE
+.PRECIOUS: build/synth/%/inputs.key build/equiv/%/inputs.key
+FORCE:
+
+# Synthesis
+# The top reads each partition's slow timing view once the layout flow has
+# written it, and takes the partition as a black box without arcs before that.
+PARTITION_VIEWS := $(wildcard $(foreach block,$(PARTITIONS),build/$(block)/abstract_slow.lib))
+SRAMS           := fakeram_256x128 fakeram7_256x32
+SYNTH_OPTIONS_amo_bank  := $(addprefix -macro ,$(SRAMS)) -reset core_rst_n
+SYNTH_OPTIONS_amo_order := $(addprefix -macro ,$(SRAMS)) -reset core_rst_n
+SYNTH_OPTIONS_amo_slice := $(addprefix -blackbox ,$(PARTITIONS)) $(addprefix -lib ,$(PARTITION_VIEWS)) \
+  -reset core_rst_n -reset hresetn
+SYNTH_EXTRA_amo_slice   := $(PARTITION_VIEWS)
+
+synth_command = $(SYNTH_RUN) -top $(1) -out build/synth/$(1) -netlist build/$(1)/synth.v \
+  -sdc constraints/$(1).func.sdc -files build/synth/$(1)/files.f $(SYNTH_OPTIONS_$(1))
+
+build/synth/%/inputs.key: FORCE
+	$(call write_key,$(RTL_$*) $(SDC_INPUTS_$*) $(SYNTH_SCRIPT) $(SYNTH_EXTRA_$*),$(call synth_command,$*))
+
+build/%/synth.v: build/synth/%/inputs.key
+	@echo "synth: $*"
+	@printf '%s\n' $(RTL_$*) > build/synth/$*/files.f
+	@$(call synth_command,$*) > build/synth/$*/synth.log 2>&1 || { tail -20 build/synth/$*/synth.log; exit 1; }
+	@grep '^synth: [0-9]' build/synth/$*/synth.log
+
+.PHONY: synth $(addprefix synth-,$(LEVELS))
+synth: $(addprefix synth-,$(LEVELS))
+$(addprefix synth-,$(LEVELS)): synth-%: build/%/synth.v
+
+# Equivalence of a synthesized netlist with its RTL
+equiv_command = $(EQUIV_RUN) -top $(1) -folder build/equiv/$(1) -netlist build/$(1)/synth.v \
+  -stages build/synth/$(1)/stages -files build/synth/$(1)/files.f $(addprefix -macro ,$(SRAMS)) \
+  -clock core_clk -constant scan_en=0
+
+build/equiv/%/inputs.key: FORCE
+	$(call write_key,build/$*/synth.v $(RTL_$*) $(EQUIV_SCRIPT),$(call equiv_command,$*))
+
+build/equiv/%/result.txt: build/equiv/%/inputs.key build/%/synth.v
+	@echo "equiv: $*"
+	@$(call equiv_command,$*)
+
+.PHONY: $(addprefix equiv-,$(PARTITIONS))
+$(addprefix equiv-,$(PARTITIONS)): equiv-%: build/equiv/%/result.txt
+
+# Early sign-off of the constraints
+# It judges the synthesized netlist unless EARLY_<level> names a placed DEF.
+EARLY_amo_bank  ?= build/amo_bank/synth.v
+EARLY_amo_order ?= build/amo_order/synth.v
+EARLY_amo_slice ?= build/amo_slice/synth.v
+
+.PHONY: $(addprefix early-,$(LEVELS))
+$(addprefix early-,$(LEVELS)): early-%: $$(EARLY_$$*)
+	signoff run signoff/$*.toml --early $< --out build/signoff/$*.early
+
+# Protocol models
+.PHONY: model
+model:
+	$(MAKE) -C model
+
+# Testbench
+BENCH_SCRIPT ?= tb/run_bench.sh
+
+.PHONY: sim bench
+sim bench:
+	SIM="$(SIM)" SIM_BUILD="$(SIM_BUILD)" sh $(BENCH_SCRIPT)
+
+-include flow/pnr.mk
