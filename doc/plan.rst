@@ -127,9 +127,14 @@ otherwise holds it in a two-entry reissue queue, oldest first, and issues no
 new request while a reissue waits. The exact issue rules are in the interface
 document, section Order and timing.
 
-Inside the bank, an operation on the same line as the operation issued to the
-bank in the previous cycle takes its line from the execute register by
-forwarding and does not read the SRAMs. Any other operation reads the line's
+Inside the bank, an operation on the same line as the bank's previous
+operation takes its line from the line register, or from the execute register
+by forwarding when the two follow each other, and does not read the SRAMs,
+however many cycles lie between them. Nothing else executes in the bank in
+between, so the line register still holds the previous operation's result. A
+rule that forwarded only in the very next cycle would read a stale line after
+a gap, because the dirty line is written back only when the line changes. The
+pipeline model found this case. Any other operation reads the line's
 four data SRAMs and its metadata SRAM at edge *I* + 1, where *I* is its
 input-register edge. The line register holds the most recently executed line,
 its metadata and a dirty bit. When an operation on another line executes at
