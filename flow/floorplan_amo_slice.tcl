@@ -1,0 +1,72 @@
+# Top partitions and pins
+
+set banks {}
+foreach index {0 1 2 3} {
+  set bank [$block findInst u_bank$index]
+  if {$bank eq "NULL" || [[$bank getMaster] getName] ne "amo_bank"} {
+    error "u_bank$index is not an amo_bank"
+  }
+  lappend banks $bank
+}
+set order [$block findInst u_order]
+if {$order eq "NULL" || [[$order getMaster] getName] ne "amo_order"} {
+  error "u_order is not an amo_order"
+}
+
+# Place banks 0 and 1 west, the ordering partition in the middle and
+# banks 2 and 3 east, mirrored so that every result edge faces it
+set west $SIDE_MARGIN
+set middle [expr {$west + $BANK_WIDTH + $CHANNEL}]
+set east [expr {$middle + $ORDER_WIDTH + $CHANNEL}]
+set south $SOUTH_STRIP
+set north [expr {$south + $BANK_HEIGHT + $CHANNEL}]
+place_instance [lindex $banks 0] $west $north R0
+place_instance [lindex $banks 1] $west $south R0
+place_instance $order $middle $south R0
+place_instance [lindex $banks 2] $east $north MY
+place_instance [lindex $banks 3] $east $south MY
+foreach inst [concat $banks $order] {
+  $inst setPlacementStatus LOCKED
+}
+
+# Keep the channels and side margins free of cells. The boxes reach over
+# the row ends that the halo leaves beside the partitions, so that those
+# rows go too.
+set top [expr {$south + $ORDER_HEIGHT}]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set low [expr {$CORE_MARGIN + [snap_down [expr {$south - $MACRO_HALO - $CORE_MARGIN}] $row_height]}]
+set high [expr {$CORE_MARGIN + [snap_up [expr {$top + $MACRO_HALO - $CORE_MARGIN}] $row_height]}]
+set channels [list \
+  [list 0 $low $west $high] \
+  [list [expr {$east + $BANK_WIDTH}] $low $DIE_WIDTH $high] \
+  [list [expr {$west + $BANK_WIDTH}] $low $middle $high] \
+  [list [expr {$middle + $ORDER_WIDTH}] $low $east $high] \
+  [list 0 [expr {$south + $BANK_HEIGHT}] $middle $north] \
+  [list [expr {$middle + $ORDER_WIDTH}] [expr {$south + $BANK_HEIGHT}] $DIE_WIDTH $north]]
+foreach box $channels {
+  create_blockage -region $box
+}
+
+# Place the ring ports across the north band, bit for bit level
+set band [list [expr {$top + $MACRO_HALO}] [expr {$DIE_HEIGHT - $CORE_MARGIN}]]
+place_pin_group ring_in* left $band $PIN_LAYERS_HORIZONTAL 1
+place_pin_group ring_out* right $band $PIN_LAYERS_HORIZONTAL 1
+
+# Place responses right under the ordering partition's own response pins,
+# so that they drop straight down, and requests west of the middle
+set response_x {}
+foreach iterm [$order getITerms] {
+  if {[string match rsp_* [[$iterm getMTerm] getName]]} {
+    lassign [$iterm getAvgXY] ok x y
+    lappend response_x [expr {$x / double($dbu)}]
+  }
+}
+set response_span [list [tcl::mathfunc::min {*}$response_x] [tcl::mathfunc::max {*}$response_x]]
+place_pin_group rsp_* bottom $response_span $PIN_LAYERS_VERTICAL
+place_pin_group req_* bottom [list [expr {$west + 20}] [expr {$middle - 2}]] $PIN_LAYERS_VERTICAL
+
+# Place the fabric port, clocks, resets and scan on the north edge, the core clock in the middle
+set centre [expr {$DIE_WIDTH / 2}]
+place_pin_row {ahb_* hclk hresetn} top [list [expr {$centre - 90}] [expr {$centre - 4}]] $PIN_LAYERS_VERTICAL
+place_pin_row {core_clk core_rst_n} top [list [expr {$centre - 4}] [expr {$centre + 4}]] $PIN_LAYERS_VERTICAL
+place_pin_row {scan_*} top [list [expr {$centre + 4}] [expr {$centre + 60}]] $PIN_LAYERS_VERTICAL

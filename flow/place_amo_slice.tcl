@@ -1,0 +1,129 @@
+# Ring register columns
+
+# Follow a net through buffers and inverters to the pins it reaches
+proc reached_pins {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        set found [concat $found [reached_pins $output]]
+      }
+    } else {
+      lappend found $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend found $bterm
+  }
+  return $found
+}
+
+# Find the two stages of each ring bit from the ports
+set ring_bits 0
+foreach bterm [$block getBTerms] {
+  if {[string match {ring_in\[*} [$bterm getName]]} {
+    incr ring_bits
+  }
+}
+set first_stage {}
+set second_stage {}
+for {set bit 0} {$bit < $ring_bits} {incr bit} {
+  set port [$block findBTerm "ring_in\[$bit\]"]
+  set flop ""
+  foreach pin [reached_pins [$port getNet]] {
+    if {[string match *ITerm* $pin] && [[$pin getMTerm] getName] eq "D"} {
+      set flop [$pin getInst]
+    }
+  }
+  if {$flop eq ""} {
+    error "ring_in\[$bit\] reaches no register"
+  }
+  set next ""
+  foreach pin [reached_pins [[$flop findITerm QN] getNet]] {
+    if {[string match *ITerm* $pin] && [[$pin getMTerm] getName] eq "D"} {
+      set next [$pin getInst]
+    }
+  }
+  if {$next eq ""} {
+    error "ring bit $bit has no second register"
+  }
+  lappend first_stage $flop
+  lappend second_stage $next
+}
+
+# Collect the rows of the north band with the sites their taps hold
+set band_bottom [expr {round(($SOUTH_STRIP + $ORDER_HEIGHT + $MACRO_HALO) * $dbu)}]
+set rows {}
+foreach row [$block getRows] {
+  set origin [$row getOrigin]
+  if {[lindex $origin 1] >= $band_bottom} {
+    lappend rows $row
+  }
+}
+set rows [lsort -command {apply {{a b} {expr {[lindex [$a getOrigin] 1] - [lindex [$b getOrigin] 1]}}}} $rows]
+set taken {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP" || [string match *TAPCELL* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+# Place a register on the free sites of a row nearest to x
+proc place_in_row {inst row x} {
+  upvar taken taken
+  set site_width [[$row getSite] getWidth]
+  lassign [$row getOrigin] row_x row_y
+  set width [[$inst getMaster] getWidth]
+  set row_end [expr {[[$row getBBox] xMax] - $width}]
+  set start [expr {$row_x + round(double($x - $row_x) / $site_width) * $site_width}]
+  set busy {}
+  if {[dict exists $taken $row_y]} {
+    set busy [dict get $taken $row_y]
+  }
+  for {set step 0} {$step < 400} {incr step} {
+    foreach candidate [list [expr {$start + $step * $site_width}] [expr {$start - $step * $site_width}]] {
+      if {$candidate < $row_x || $candidate > $row_end} {
+        continue
+      }
+      set clear 1
+      foreach span $busy {
+        if {$candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0]} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $candidate $row_y
+        $inst setPlacementStatus FIRM
+        dict lappend taken $row_y [list $candidate [expr {$candidate + $width}]]
+        return
+      }
+    }
+  }
+  error "no room for [$inst getName] in row [$row getName]"
+}
+
+# Stand each stage in a column, every register in the row level with its bit
+set die_width [[$block getDieArea] dx]
+foreach stage [list $first_stage $second_stage] fraction $RING_FRACTIONS {
+  set x [expr {round($die_width * $fraction)}]
+  for {set bit 0} {$bit < $ring_bits} {incr bit} {
+    set flop [lindex $stage $bit]
+    set pin_y [lindex [[$block findBTerm "ring_in\[$bit\]"] getFirstPinLocation] 2]
+    set nearest [lindex $rows 0]
+    foreach row $rows {
+      if {abs([lindex [$row getOrigin] 1] - $pin_y) < abs([lindex [$nearest getOrigin] 1] - $pin_y)} {
+        set nearest $row
+      }
+    }
+    place_in_row $flop $nearest $x
+  }
+  puts "placed [llength $stage] ring registers at [expr {$x / double($dbu)}] um"
+}

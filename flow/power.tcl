@@ -1,0 +1,50 @@
+# Power grid
+
+source [file join $::env(FLOW_DIR) load.tcl]
+read_db [file join $build_dir 1_floorplan.odb]
+
+# Connect supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build rails and straps for the standard cells
+define_pdn_grid -name core -voltage_domains CORE -pins $POWER_PIN_LAYER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $M5_STRAP_PITCH -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $M6_STRAP_PITCH -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Add the top's mesh above the partitions
+if {[llength $HARD_BLOCKS] > 0} {
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $M7_STRAP_PITCH -offset 2.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $MESH_PITCH -offset 4.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $MESH_PITCH -offset 4.0
+  # The deck wants wider via spacing above M6 than pdngen draws by default.
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+  # Join each partition's M6 pins to the M7 straps
+  define_pdn_grid -name blocks -voltage_domains CORE -macro -cells $HARD_BLOCKS -halo {0 0 0 0}
+  add_pdn_stripe -grid blocks -layer M7 -width 0.544 -spacing 0.544 -pitch $M7_STRAP_PITCH -offset 2.0
+  add_pdn_connect -grid blocks -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid blocks -layers {M7 M8}
+}
+
+# Join memory supply pins on M4 to the M5 straps
+if {[llength $SRAM_MACROS] > 0} {
+  define_pdn_grid -name memories -voltage_domains CORE -macro -cells $SRAM_MACROS \
+    -halo [lrepeat 4 $MACRO_HALO]
+  add_pdn_connect -grid memories -layers {M4 M5}
+}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 2_power

@@ -1,0 +1,32 @@
+# Bank partition settings
+
+set SRAM_MACROS {fakeram_256x128 fakeram7_256x32}
+
+# floorplan
+set DIE_WIDTH $BANK_WIDTH
+set DIE_HEIGHT $BANK_HEIGHT
+set UTILIZATION_RANGE {50 60}
+set MACRO_HALO 2.16
+set MACRO_CHANNEL 10.8
+set MACRO_BACK_GAP 1.08
+set MACRO_SINGLES 1
+
+# pins
+set PIN_SIDES {
+  rec_*        right
+  issue_*      bottom
+  core_clk     top
+  core_rst_n   top
+  scan_*       top
+  sweep_busy   bottom
+}
+set PIN_LAYERS_HORIZONTAL {M4 M6}
+set PIN_LAYERS_VERTICAL {M3 M5}
+
+# routing
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M6
+set POWER_PIN_LAYER M6
+
+# scan
+set SCAN_CHAINS {core_clk {0 1 2 3}}

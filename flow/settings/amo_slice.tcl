@@ -1,0 +1,45 @@
+# Top level settings
+
+set HARD_BLOCKS {amo_bank amo_order}
+
+# floorplan
+# The partitions stand in three columns between a north band and a south
+# strip, and the outline is held at 2:1 by the side margins.
+set NORTH_BAND 30.144
+set SOUTH_STRIP 40.128
+set DIE_HEIGHT [snap_up [expr {$SOUTH_STRIP + $ORDER_HEIGHT + $NORTH_BAND}] [expr {3 * $GRID_Y}]]
+set SOUTH_STRIP [expr {$DIE_HEIGHT - $ORDER_HEIGHT - $NORTH_BAND}]
+set DIE_WIDTH [expr {2 * $DIE_HEIGHT}]
+set SIDE_MARGIN [snap_down [expr {($DIE_WIDTH - 2 * $BANK_WIDTH - $ORDER_WIDTH - 2 * $CHANNEL) / 2}] $GRID_X]
+set UTILIZATION_RANGE {0 100}
+set MACRO_HALO 2.16
+
+# pins
+set PIN_SIDES {
+  req_*        bottom
+  rsp_*        bottom
+  ring_in*     left
+  ring_out*    right
+  ahb_*        top
+  core_clk     top
+  core_rst_n   top
+  hclk         top
+  hresetn      top
+  scan_*       top
+}
+set PIN_LAYERS_HORIZONTAL {M4 M6}
+set PIN_LAYERS_VERTICAL {M5 M7}
+set RING_FRACTIONS {0.333 0.667}
+
+# placement
+# The top's cells are few and sit in the band and the strip. A low target
+# spreads u_request along the strip instead of heaping it under u_order.
+set PLACE_DENSITY 0.40
+
+# routing
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M7
+set POWER_PIN_LAYER M9
+
+# scan
+set SCAN_CHAINS {core_clk {20 21 22 23} hclk {24}}
