@@ -143,6 +143,7 @@ module amo_ahb (
         STATE_IDLE: begin
           ahb_hresp <= 1'b0;
           if (access) begin
+            ahb_hrdata <= '0;
             if (decode_error) begin
               state <= STATE_ERROR;
               ahb_hreadyout <= 1'b0;

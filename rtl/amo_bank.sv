@@ -572,27 +572,27 @@ module amo_bank
   end
 
   // check the issue discipline
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     issue_valid |-> !sweep_busy);
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     issue_valid && in_valid |-> issue_line == in_line);
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     issue_valid && issue_reissue |-> issue_op == OP_LOCK_ACQUIRE || issue_op == OP_CAS_WAIT);
 
   // check the queue at execute
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     operand_valid |-> source_meta[31:29] <= Q_CAS_RESCAN);
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     operand_valid && source_meta[31:29] != Q_EMPTY |-> !free_map[source_meta[22:17]] && !free_map[source_meta[28:23]]);
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     operand_valid && operand_reissue |-> !entry_free && entry_in_flight);
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     operand_valid && operand_reissue && operand_op == OP_LOCK_ACQUIRE |-> source_meta[31:29] == Q_LOCK_HANDOFF && source_meta[22:17] == operand_entry);
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     operand_valid && operand_reissue && operand_op == OP_CAS_WAIT |-> source_meta[31:29] == Q_CAS_PASS || source_meta[31:29] == Q_CAS_RESCAN);
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     wake && !operand_reissue |-> source_meta[31:29] == Q_CAS || source_meta[31:29] == Q_LOCK);
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     !(exec_park && exec_wake));
 
 endmodule

@@ -127,23 +127,23 @@ module amo_bank_waiters #(
   end
 
   // check the table
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     offer_valid_q == (|free_q));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     offer_valid_q |-> free_q[offer_q]);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     offer_valid_q |-> ((free_q & ((WAITERS'(1) << offer_q) - WAITERS'(1))) == '0));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (free_q & in_flight_q) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     take_offer |-> offer_valid_q && !free_entry);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     free_entry |-> !free_q[entry] && in_flight_q[entry]);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     settle_entry |-> in_flight_q[entry]);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     wake |-> !free_q[wake_entry] && !(free_entry && wake_entry == entry));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     wake && in_flight_q[wake_entry] |-> settle_entry && wake_entry == entry);
 
 endmodule
