@@ -25,7 +25,7 @@ for test in $tests; do
   "$out/obj/amo_slice_tb" +test=$test +seed=$seed +period_ns=1.25 > "$out/$test.log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  verdict=$(tail -n 1 "$out/$test.log")
+  verdict=$(grep "^BENCH" "$out/$test.log" | tail -n 1)
   if [ $status -ne 0 ] || [ "$verdict" != "BENCH PASS" ]; then
     verdict="BENCH FAIL"
     failed=$((failed + 1))
@@ -34,5 +34,5 @@ for test in $tests; do
   grep '^FIGURE' "$out/$test.log" | sed 's/^/bench:   /'
 done
 
-echo "bench: $((10 - failed)) passed, $failed failed"
+echo "bench: $(($(echo $tests | wc -w) - failed)) passed, $failed failed"
 [ $failed -eq 0 ]
