@@ -42,8 +42,8 @@ Units
      - 18,000
    * - ``u_request``
      - ``amo_request``
-     - input buffer, bank steering, spacing rule, reissue queue, issue
-       multiplexer
+     - input buffer, bank steering, spacing rule, reissue hold register,
+       issue choice and multiplexer
      - 15,000 for the top units together
    * - ``u_ring``
      - ``amo_ring``
@@ -106,6 +106,9 @@ the register of cycle *k*.
    * - 7
      - ``u_order``
      - response output register (``rsp_valid``); park store written or read
+   * - 7
+     - ``u_order``
+     - valid, bank and line of the next reissue, for ``u_request``
    * - 8
      - ``u_order``
      - reissue register (park store read data)
@@ -123,9 +126,29 @@ acceptance order and applies the spacing rule. A bank may take an operation
 unless it took one in the previous cycle on a different line. Reissues go
 ahead of new requests. The ordering partition presents each reissue for one
 cycle without back-pressure. ``u_request`` issues it at once if it can and
-otherwise holds it in a two-entry reissue queue, oldest first, and issues no
-new request while a reissue waits. The exact issue rules are in the interface
+otherwise holds it for one cycle in a hold register, and issues no new
+request while a reissue waits. The exact issue rules are in the interface
 document, section Order and timing.
+
+One hold register is enough. The time from an issue to the reissue it causes
+is fixed, and two wakes in one bank on different lines come from operations
+on different lines, which the spacing rule keeps at least two cycles apart.
+Their reissues therefore arrive at least two cycles apart too, and a held
+reissue can always issue at the next edge, because nothing else is issued to
+its bank in between. An assertion in ``u_request`` checks that the register
+never overflows, and the pipeline model checks that a held reissue always
+issues at the next edge.
+
+The per-bank valids and the select of the issue multiplexer come straight
+from registers in ``u_request``, so only the payload passes logic on its way
+across the slice. The choice between the arriving reissue, the held reissue
+and the head of the input buffer is made one cycle ahead, from the state that
+the next edge loads and from the operation issued at that edge. For this the
+ordering partition announces each reissue one cycle early. At edge 7 it loads
+``reissue_next_valid``, ``reissue_next_bank`` and ``reissue_next_line`` from
+the record register. A wake record carries the line of the operation that
+wakes, which is the line its waiter parked on. The select is registered in 32
+copies, each of which steers about 21 bits of the payload.
 
 Inside the bank, an operation on the same line as the bank's previous
 operation takes its line from the line register, or from the execute register
@@ -334,8 +357,10 @@ estimates.
      - 678
    * - slot held across the park store read, event strobes
      - 20
+   * - early reissue valid, bank and line
+     - 11
    * - total
-     - 1,914
+     - 1,925
 
 .. list-table:: Partition area (estimate)
    :header-rows: 1
@@ -346,19 +371,19 @@ estimates.
      - Ordering partition
    * - flip-flops x 0.3645 um2
      - 1,976 um2
-     - 698 um2
+     - 702 um2
    * - other cells (planned count less flops) x 0.1 um2
      - 14,580, 1,458 um2
-     - 16,086, 1,609 um2
+     - 16,075, 1,608 um2
    * - macros
      - 5,969 um2
      - 7,374 um2
    * - total placed area
      - 9,403 um2
-     - 9,681 um2
+     - 9,684 um2
    * - area at 54%
      - 17,413 um2
-     - 17,928 um2
+     - 17,933 um2
    * - drawn
      - 196 x 92 um (18,032 um2)
      - 90 x 194 um (17,460 um2)
@@ -399,13 +424,13 @@ A south strip holds ``u_request`` under the ordering partition, the issue bus
 out to both columns and the response wires from the ordering partition's south
 edge to the pins below it. The issue bus (677 payload bits and four valids)
 runs both west and east on M4 and M6 and needs 681 / 21.9 = 31 um. Its
-2,776 flip-flops (two input buffer entries, two reissue queue entries and the
-spacing state) need about 2,000 um2 at 54%, 22 um under the 90 um width of the
-ordering partition. The strip is 40 um, which leaves about 9 um for the pin
-rows and port registers along the south edge. The south banks take the issue
-bus straight from the strip. The north banks take it on M7 over the south
-banks, 681 wires on 73 um of the bank's width at 60% use, down into the
-channel between the rows.
+2,151 flip-flops (two input buffer entries, the reissue hold register, 96
+select copies and the issue choice) need about 1,550 um2 at 54%, 17 um under
+the 90 um width of the ordering partition. The strip is 40 um, which leaves
+about 9 um for the pin rows and port registers along the south edge. The
+south banks take the issue bus straight from the strip. The north banks take
+it on M7 over the south banks, 681 wires on 73 um of the bank's width at 60%
+use, down into the channel between the rows.
 
 The rows add up to 30 + 196 + 40 = 266 um. A 2:1 outline on that height is
 532 um wide, 26 um more than the columns need, which leaves about 12 um
@@ -439,7 +464,7 @@ The ring pins use about half of the M4 and M6 tracks over the band's height.
 If that proves too dense, part of them can move down into the side margin and
 reach the band on M5 and M7. On the partitions, each bank's 683 result pins
 take 20% of the M4 and M6 tracks on its 92 um facing edge, and the ordering
-partition's south edge carries the response and reissue buses, 1,209 pins on
+partition's south edge carries the response and reissue buses, 1,220 pins on
 M3 and M5, 28% of the tracks over 90 um.
 
 
@@ -486,7 +511,7 @@ resets, each through its own domain's synchronizer, so a reset of one side
 alone leaves the toggles in step (DR-7). The core's copy of ``CTRL`` and the
 counters take the core reset only. The ring has no reset.
 
-A core reset empties the pipeline, the input buffer and the reissue queue,
+A core reset empties the pipeline, the input buffer and the hold register,
 frees every waiter entry and drops the parked attempts. The bank's line
 register keeps its data, line number and dirty bit through the reset, and its
 line is written back at the start of the metadata sweep (DR-8). The sweep then

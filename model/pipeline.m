@@ -4,7 +4,6 @@ const
   BANKS: 2;
   LINES: 2;
   ENTRIES: 1;
-  QUEUE_DEPTH: 2;
   WAKE_BOUND: 8;
   WAKE_LARGEST: 6;
   RESPONSE_AGE: 3;
@@ -22,7 +21,6 @@ type
   target_t: 0..ENTRIES;
   age_t: 0..WAKE_BOUND+1;
   stage_t: 1..5;
-  fill_t: 0..QUEUE_DEPTH;
 
   entry_state_t: enum { FREE, PARKED, IN_FLIGHT };
 
@@ -93,8 +91,7 @@ var
   reissue_register: reissue_t;
 
   -- u_request
-  reissue_queue: array [0..QUEUE_DEPTH-1] of reissue_t;
-  queue_count: fill_t;
+  hold: reissue_t;
 
 procedure clear_op(var op: op_t);
 begin
@@ -257,7 +254,7 @@ var
   next_reissue: reissue_t;
   candidate: reissue_t;
   issued: boolean;
-  from_queue: boolean;
+  from_hold: boolean;
   results: 0..BANKS;
   b: bank_t;
   l: line_t;
@@ -392,11 +389,11 @@ begin
     clear_op(stages[x][1]);
   endfor;
 
-  -- issue one op (edge 1), reissues first and oldest first
+  -- issue one op (edge 1), a held reissue first
   clear_reissue(candidate);
-  from_queue := queue_count > 0;
-  if from_queue then
-    candidate := reissue_queue[0];
+  from_hold := hold.valid;
+  if from_hold then
+    candidate := hold;
   elsif reissue_register.valid then
     candidate := reissue_register;
   endif;
@@ -416,21 +413,17 @@ begin
       stages[b][1].reissue := true;
       stages[b][1].entry := e;
       issued := true;
-      if from_queue then
-        for k: 0..QUEUE_DEPTH-2 do
-          reissue_queue[k] := reissue_queue[k + 1];
-        endfor;
-        clear_reissue(reissue_queue[QUEUE_DEPTH-1]);
-        queue_count := queue_count - 1;
+      if from_hold then
+        clear_reissue(hold);
       endif;
     endif;
   endif;
+  assert !from_hold | issued "held reissue not issued at the next edge";
 
   -- hold the presented reissue
-  if reissue_register.valid & (from_queue | !issued) then
-    assert queue_count < QUEUE_DEPTH "reissue queue overflow";
-    reissue_queue[queue_count] := reissue_register;
-    queue_count := queue_count + 1;
+  if reissue_register.valid & (from_hold | !issued) then
+    assert !hold.valid "reissue hold register overflow";
+    hold := reissue_register;
   endif;
 
   -- Issue the request offered at this edge. A request that cannot go now
@@ -476,10 +469,7 @@ begin
   record_register.valid := false;
   clear_reissue(park_read);
   clear_reissue(reissue_register);
-  for k: 0..QUEUE_DEPTH-1 do
-    clear_reissue(reissue_queue[k]);
-  endfor;
-  queue_count := 0;
+  clear_reissue(hold);
 end;
 
 -- checks
@@ -509,5 +499,5 @@ invariant "at most one entry in flight per line"
     endforall
   endforall;
 
-cover "reissue held in the queue"
-  queue_count > 0;
+cover "reissue held for a cycle"
+  hold.valid;

@@ -79,6 +79,10 @@ module amo_order (
   output logic [511:0] reissue_data,
   output logic [63:0]  reissue_mask,
 
+  output logic         reissue_next_valid,
+  output logic [1:0]   reissue_next_bank,
+  output logic [7:0]   reissue_next_line,
+
   output logic         park_event,
   output logic         wake_event
 );
@@ -276,6 +280,25 @@ module amo_order (
     end
   end
 
+  // Announce the reissue a cycle ahead
+  // These registers repeat the read state so that the early outputs stay off the
+  // enable tree of the reissue register. A wake record carries the line of the op
+  // that wakes, which is the line that its waiter parked on.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reissue_next_valid <= 1'b0;
+    end else begin
+      reissue_next_valid <= record_wake;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (record_wake) begin
+      reissue_next_bank <= record_bank;
+      reissue_next_line <= record.line;
+    end
+  end
+
   // Load the reissue register
   // Read data is defined only in the cycle after the read, so it is taken straight
   // from the macros and never held there.
@@ -303,5 +326,11 @@ module amo_order (
 
   // Tie off the scan outputs until the chains are stitched
   assign scan_out = 4'b0;
+
+  // Check the early reissue outputs
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+    $past(core_rst_n) |-> reissue_valid == $past(reissue_next_valid));
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+    $past(core_rst_n) && reissue_valid |-> reissue_bank == $past(reissue_next_bank) && reissue_line == $past(reissue_next_line));
 
 endmodule

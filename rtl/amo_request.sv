@@ -29,6 +29,9 @@ module amo_request
   input  logic [63:0]  reissue_cmp,
   input  logic [511:0] reissue_data,
   input  logic [63:0]  reissue_mask,
+  input  logic         reissue_next_valid,
+  input  logic [1:0]   reissue_next_bank,
+  input  logic [7:0]   reissue_next_line,
 
   output logic [3:0]   issue_valid,
   output logic         issue_reissue,
@@ -57,20 +60,24 @@ module amo_request
   } request_t;
 
   typedef struct packed {
-    logic [1:0]   bank;
     logic [5:0]   entry;
-    logic [7:0]   line;
     logic [3:0]   op;
+    logic [7:0]   line;
     logic [2:0]   word;
     logic [13:0]  tag;
     logic [63:0]  cmp;
     logic [511:0] data;
     logic [63:0]  mask;
-  } reissue_t;
+  } payload_t;
+
+  localparam int PAYLOAD_BITS = $bits(payload_t);
+
+  // The select of the issue multiplexer is registered in this many copies, each
+  // steering one run of about 21 consecutive payload bits, to keep its load local.
+  localparam int SELECT_COPIES = 32;
 
   logic     accept;
   request_t incoming;
-  reissue_t woken;
 
   request_t skid_head;
   request_t skid_spare;
@@ -79,26 +86,49 @@ module amo_request
   logic     skid_head_valid_next;
   logic     skid_spare_valid_next;
   logic     skid_pop;
+  logic     skid_keep;
 
-  reissue_t queue_head;
-  reissue_t queue_spare;
-  logic     queue_head_valid;
-  logic     queue_spare_valid;
-  logic     queue_pop;
-  logic     queue_push;
-  logic     straight;
+  logic [1:0] hold_bank;
+  payload_t   hold;
+  logic       hold_valid;
+  logic       hold_pop;
+  logic       hold_keep;
+  logic       hold_load;
+  logic       hold_enable;
+  logic       hold_valid_next;
+  logic       straight;
 
-  logic       candidate_valid;
-  logic [1:0] candidate_bank;
-  logic       queue_clear;
-  logic       woken_clear;
-  logic       skid_clear;
-  logic       spacing_clear;
-  logic       issue_go;
+  logic       arriving;
+  logic [1:0] arriving_bank;
+  logic [7:0] arriving_line;
 
-  logic       last_valid;
-  logic [1:0] last_bank;
-  logic [7:0] last_line;
+  payload_t woken_payload;
+  payload_t skid_payload;
+  payload_t issue_payload;
+
+  logic [SELECT_COPIES-1:0] pick_hold;
+  logic [SELECT_COPIES-1:0] pick_woken;
+  logic [SELECT_COPIES-1:0] pick_skid;
+
+  logic       current_go;
+  logic [1:0] current_bank;
+  logic [7:0] current_line;
+
+  logic       choose_hold;
+  logic       choose_woken;
+  logic       choose_skid;
+  logic       next_valid;
+  logic [1:0] next_bank;
+  logic [7:0] next_line;
+  logic       next_clear;
+  logic       next_go;
+
+  logic hold_clear;
+  logic arriving_clear;
+  logic announced_clear;
+  logic head_clear;
+  logic spare_clear;
+  logic incoming_clear;
 
   assign accept = req_valid && req_ready;
 
@@ -118,128 +148,96 @@ module amo_request
     end
   end
 
-  // Build the arriving reissue
+  // Gather the three payload sources
   always_comb begin
-    woken.bank  = reissue_bank;
-    woken.entry = reissue_entry;
-    woken.line  = reissue_line;
-    woken.op    = reissue_op;
-    woken.word  = reissue_word;
-    woken.tag   = reissue_tag;
-    woken.cmp   = reissue_cmp;
-    woken.data  = reissue_data;
-    woken.mask  = reissue_mask;
+    woken_payload.entry = reissue_entry;
+    woken_payload.op    = reissue_op;
+    woken_payload.line  = reissue_line;
+    woken_payload.word  = reissue_word;
+    woken_payload.tag   = reissue_tag;
+    woken_payload.cmp   = reissue_cmp;
+    woken_payload.data  = reissue_data;
+    woken_payload.mask  = reissue_mask;
   end
 
-  // Pick the candidate, queued reissue first
   always_comb begin
-    issue_reissue  = 1'b1;
-    issue_entry    = queue_head.entry;
-    issue_op       = queue_head.op;
-    issue_line     = queue_head.line;
-    issue_word     = queue_head.word;
-    issue_tag      = queue_head.tag;
-    issue_cmp      = queue_head.cmp;
-    issue_data     = queue_head.data;
-    issue_mask     = queue_head.mask;
-    candidate_bank = queue_head.bank;
-    if (!queue_head_valid && reissue_valid) begin
-      issue_entry    = woken.entry;
-      issue_op       = woken.op;
-      issue_line     = woken.line;
-      issue_word     = woken.word;
-      issue_tag      = woken.tag;
-      issue_cmp      = woken.cmp;
-      issue_data     = woken.data;
-      issue_mask     = woken.mask;
-      candidate_bank = woken.bank;
-    end else if (!queue_head_valid) begin
-      issue_reissue  = 1'b0;
-      issue_entry    = '0;
-      issue_op       = skid_head.op;
-      issue_line     = skid_head.line;
-      issue_word     = skid_head.word;
-      issue_tag      = skid_head.tag;
-      issue_cmp      = skid_head.cmp;
-      issue_data     = skid_head.data;
-      issue_mask     = skid_head.mask;
-      candidate_bank = skid_head.bank;
+    skid_payload.entry = '0;
+    skid_payload.op    = skid_head.op;
+    skid_payload.line  = skid_head.line;
+    skid_payload.word  = skid_head.word;
+    skid_payload.tag   = skid_head.tag;
+    skid_payload.cmp   = skid_head.cmp;
+    skid_payload.data  = skid_head.data;
+    skid_payload.mask  = skid_head.mask;
+  end
+
+  // Select the issue payload
+  always_comb begin
+    for (int i = 0; i < PAYLOAD_BITS; i++) begin
+      issue_payload[i] = (pick_hold[i * SELECT_COPIES / PAYLOAD_BITS] && hold[i])
+                         || (pick_woken[i * SELECT_COPIES / PAYLOAD_BITS] && woken_payload[i])
+                         || (pick_skid[i * SELECT_COPIES / PAYLOAD_BITS] && skid_payload[i]);
     end
   end
 
-  assign candidate_valid = queue_head_valid || reissue_valid || skid_head_valid;
+  assign issue_entry = issue_payload.entry;
+  assign issue_op    = issue_payload.op;
+  assign issue_line  = issue_payload.line;
+  assign issue_word  = issue_payload.word;
+  assign issue_tag   = issue_payload.tag;
+  assign issue_cmp   = issue_payload.cmp;
+  assign issue_data  = issue_payload.data;
+  assign issue_mask  = issue_payload.mask;
 
-  // Apply the spacing rule
-  // Each source is compared on its own and the result selected afterwards, to keep the
-  // compare off the end of the candidate multiplexer on the way to the far banks.
-  assign queue_clear = !(last_valid && last_bank == queue_head.bank && last_line != queue_head.line);
-  assign woken_clear = !(last_valid && last_bank == woken.bank && last_line != woken.line);
-  assign skid_clear  = !(last_valid && last_bank == skid_head.bank && last_line != skid_head.line);
-
-  always_comb begin
-    if (queue_head_valid) begin
-      spacing_clear = queue_clear;
-    end else if (reissue_valid) begin
-      spacing_clear = woken_clear;
+  // Copy the announced reissue
+  // These registers repeat the reissue register's valid, bank and line, so that the
+  // choice below starts from local flops and not from the ordering partition's pins.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      arriving <= 1'b0;
     end else begin
-      spacing_clear = skid_clear;
+      arriving <= reissue_next_valid;
     end
   end
 
-  assign issue_go = candidate_valid && spacing_clear;
-
-  always_comb begin
-    issue_valid = 4'b0;
-    issue_valid[candidate_bank] = issue_go;
+  always_ff @(posedge core_clk) begin
+    arriving_bank <= reissue_next_bank;
+    arriving_line <= reissue_next_line;
   end
+
+  // Update the hold register
+  // A reissue that cannot go straight through waits here for one cycle. Reissues
+  // to one bank on different lines arrive at least two cycles apart, so a held
+  // reissue always issues at the next edge and one entry is enough.
+  assign current_go = hold_pop || straight || skid_pop;
+  assign hold_keep  = hold_valid && !hold_pop;
+  assign hold_load  = arriving && !straight;
+
+  assign hold_valid_next = hold_keep || hold_load;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      last_valid <= 1'b0;
+      hold_valid <= 1'b0;
     end else begin
-      last_valid <= issue_go;
+      hold_valid <= hold_valid_next;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (issue_go) begin
-      last_bank <= candidate_bank;
-      last_line <= issue_line;
+    if (hold_load) begin
+      hold_bank <= arriving_bank;
     end
   end
 
-  // Decide pops and pushes
-  assign queue_pop  = queue_head_valid && spacing_clear;
-  assign straight   = !queue_head_valid && reissue_valid && spacing_clear;
-  assign queue_push = reissue_valid && !straight;
-  assign skid_pop   = !queue_head_valid && !reissue_valid && skid_head_valid && spacing_clear;
-
-  // Update the reissue queue
+  // Load the payload under a registered copy of hold_load, to keep its 675 enables
+  // off the path of the choice.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      queue_head_valid  <= 1'b0;
-      queue_spare_valid <= 1'b0;
-    end else if (!queue_head_valid || queue_pop) begin
-      queue_head_valid  <= queue_spare_valid || queue_push;
-      queue_spare_valid <= queue_spare_valid && queue_push;
-    end else if (queue_push) begin
-      queue_spare_valid <= 1'b1;
-    end
+    hold_enable <= reissue_next_valid && !(next_go && choose_woken);
   end
 
   always_ff @(posedge core_clk) begin
-    if (!queue_head_valid || queue_pop) begin
-      if (queue_spare_valid) begin
-        queue_head <= queue_spare;
-      end else if (queue_push) begin
-        queue_head <= woken;
-      end
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (queue_push && (queue_spare_valid || (queue_head_valid && !queue_pop))) begin
-      queue_spare <= woken;
+    if (hold_enable) begin
+      hold <= woken_payload;
     end
   end
 
@@ -253,6 +251,8 @@ module amo_request
       skid_spare_valid_next = skid_spare_valid || accept;
     end
   end
+
+  assign skid_keep = skid_head_valid && !skid_pop;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -280,6 +280,90 @@ module amo_request
     end
   end
 
+  // Apply the spacing rule to every possible candidate
+  // Each one is compared with the op issued at the coming edge before the choice,
+  // which then only selects a result.
+  assign hold_clear      = !(current_go && current_bank == hold_bank && current_line != hold.line);
+  assign arriving_clear  = !(current_go && current_bank == arriving_bank && current_line != arriving_line);
+  assign announced_clear = !(current_go && current_bank == reissue_next_bank && current_line != reissue_next_line);
+  assign head_clear      = !(current_go && current_bank == skid_head.bank && current_line != skid_head.line);
+  assign spare_clear     = !(current_go && current_bank == skid_spare.bank && current_line != skid_spare.line);
+  assign incoming_clear  = !(current_go && current_bank == incoming.bank && current_line != incoming.line);
+
+  // Choose the next cycle's candidate, a held reissue first
+  // Every input here describes the cycle that the coming edge starts, so the choice
+  // and the bank valids can be registered at that edge.
+  always_comb begin
+    choose_hold  = 1'b0;
+    choose_woken = 1'b0;
+    choose_skid  = 1'b0;
+    if (hold_valid_next) begin
+      choose_hold = 1'b1;
+      next_valid  = 1'b1;
+      if (hold_load) begin
+        next_bank  = arriving_bank;
+        next_line  = arriving_line;
+        next_clear = arriving_clear;
+      end else begin
+        next_bank  = hold_bank;
+        next_line  = hold.line;
+        next_clear = hold_clear;
+      end
+    end else if (reissue_next_valid) begin
+      choose_woken = 1'b1;
+      next_valid   = 1'b1;
+      next_bank    = reissue_next_bank;
+      next_line    = reissue_next_line;
+      next_clear   = announced_clear;
+    end else begin
+      choose_skid = 1'b1;
+      next_valid  = skid_head_valid_next;
+      if (skid_keep) begin
+        next_bank  = skid_head.bank;
+        next_line  = skid_head.line;
+        next_clear = head_clear;
+      end else if (skid_spare_valid) begin
+        next_bank  = skid_spare.bank;
+        next_line  = skid_spare.line;
+        next_clear = spare_clear;
+      end else begin
+        next_bank  = incoming.bank;
+        next_line  = incoming.line;
+        next_clear = incoming_clear;
+      end
+    end
+  end
+
+  assign next_go = next_valid && next_clear;
+
+  // Register the choice
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      issue_valid <= 4'b0;
+      hold_pop    <= 1'b0;
+      straight    <= 1'b0;
+      skid_pop    <= 1'b0;
+    end else begin
+      issue_valid            <= 4'b0;
+      issue_valid[next_bank] <= next_go;
+      hold_pop               <= next_go && choose_hold;
+      straight               <= next_go && choose_woken;
+      skid_pop               <= next_go && choose_skid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    pick_hold     <= {SELECT_COPIES{choose_hold}};
+    pick_woken    <= {SELECT_COPIES{choose_woken}};
+    pick_skid     <= {SELECT_COPIES{choose_skid}};
+    issue_reissue <= !choose_skid;
+  end
+
+  always_ff @(posedge core_clk) begin
+    current_bank <= next_bank;
+    current_line <= next_line;
+  end
+
   // Register ready, busy and the accept strobe
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -293,8 +377,20 @@ module amo_request
     end
   end
 
-  // Check the reissue queue depth
+  // Check the hold register and the registered choice
   assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
-    !(queue_push && queue_spare_valid && !queue_pop));
+    !(hold_keep && arriving));
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+    arriving == reissue_valid);
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+    arriving |-> arriving_bank == reissue_bank && arriving_line == reissue_line);
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+    $past(core_rst_n) |-> hold_enable == hold_load);
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+    hold_pop |-> hold_valid);
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+    straight |-> reissue_valid && !hold_valid);
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+    skid_pop |-> skid_head_valid && !hold_valid && !reissue_valid);
 
 endmodule

@@ -95,6 +95,9 @@ module amo_slice (
   logic [63:0]  reissue_cmp;
   logic [511:0] reissue_data;
   logic [63:0]  reissue_mask;
+  logic         reissue_next_valid;
+  logic [1:0]   reissue_next_bank;
+  logic [7:0]   reissue_next_line;
 
   // Reset synchronizers
   amo_reset u_reset (
@@ -140,6 +143,9 @@ module amo_slice (
     .reissue_cmp   (reissue_cmp),
     .reissue_data  (reissue_data),
     .reissue_mask  (reissue_mask),
+    .reissue_next_valid (reissue_next_valid),
+    .reissue_next_bank  (reissue_next_bank),
+    .reissue_next_line  (reissue_next_line),
     .issue_valid   (issue_valid),
     .issue_reissue (issue_reissue),
     .issue_entry   (issue_entry),
@@ -356,6 +362,9 @@ module amo_slice (
     .reissue_cmp   (reissue_cmp),
     .reissue_data  (reissue_data),
     .reissue_mask  (reissue_mask),
+    .reissue_next_valid (reissue_next_valid),
+    .reissue_next_bank  (reissue_next_bank),
+    .reissue_next_line  (reissue_next_line),
     .park_event    (park_event),
     .wake_event    (wake_event)
   );
