@@ -29,8 +29,36 @@ if {[dict exists $option macro]} {
 }
 
 # Copy the netlist and the synthesis stages one folder below
-file copy [dict get $option netlist] [file join $inputs net.v]
+set remove_ports {}
+if {[dict exists $option remove_port]} {
+    set remove_ports [dict get $option remove_port]
+}
+set source [open [dict get $option netlist]]
+set netlist [read $source]
+close $source
 file copy [dict get $option stages] [file join $inputs stages]
+
+# Take each removed output off the netlist's top, keeping its net as a wire
+foreach port $remove_ports {
+    set header [string cat {\mmodule\s+} $top {\s*\(([^;]*)\);}]
+    if {![regexp -indices $header $netlist -> ports]} {
+        error "equiv: the netlist has no module $top"
+    }
+    set names [lmap name [split [string range $netlist {*}$ports] ,] {string trim $name}]
+    if {$port ni $names} {
+        error "equiv: $top has no port $port"
+    }
+    set names [lsearch -all -inline -not -exact $names $port]
+    set netlist [string replace $netlist {*}$ports [join $names ",\n    "]]
+    set declaration [string cat {\moutput(\s+\[[^]]*\])?\s+} $port {\s*;}]
+    if {![regsub $declaration $netlist "wire\\1 $port;" netlist]} {
+        error "equiv: the netlist declares no output $port"
+    }
+    puts "equiv: $port taken off the netlist"
+}
+set copy [open [file join $inputs net.v] w]
+puts -nonewline $copy $netlist
+close $copy
 
 # Write the reference of the RTL
 set files {}
@@ -40,6 +68,9 @@ foreach line [split [string trim [read [open [dict get $option files]]]] \n] {
 set words [list gatesyn ref --top $top -o [file join $inputs ref.v] --findings [file join $inputs ref.findings]]
 foreach library $libraries {
     lappend words --lib $library
+}
+foreach port $remove_ports {
+    lappend words --remove-port $port
 }
 puts "equiv: writing the reference"
 exec {*}$words {*}$files > [file join $folder reference.log] 2>@1
@@ -90,7 +121,7 @@ close $job
 # Run the check, which passes only on exit 0
 puts "equiv: checking, at most [dict get $option wall] s"
 cd $folder
-set status [catch {exec eqcheck --config job.yaml > run.log 2>@1} message options]
+set status [catch {exec [dict get $option checker] --config job.yaml > run.log 2>@1} message options]
 set code 0
 if {$status} {
     set code [lindex [dict get $options -errorcode] 2]

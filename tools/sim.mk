@@ -18,3 +18,38 @@ sim-bench:
 	done; \
 	echo "sim: $$failed failed"; \
 	test $$failed -eq 0
+
+# Four-state reset check of the control outputs
+# Every order of the two releases must pass, and every case in tests/cases must fail.
+XCHECK_ORDERS ?= together core_first hclk_first
+XCHECK_CASES  := $(wildcard tests/cases/xcheck_*.f)
+XCHECK_SIM     = poppy sim -f tests/reset_xcheck_tb.f --top reset_xcheck_tb --seed $(SIM_SEED)
+
+.PHONY: reset-xcheck reset-xcheck-cases
+reset-xcheck:
+	@mkdir -p $(SIM_DIR)
+	@failed=0; \
+	for order in $(XCHECK_ORDERS); do \
+	  log=$(SIM_DIR)/xcheck_$$order.log; \
+	  if $(XCHECK_SIM) +order=$$order > $$log 2>&1; then \
+	    echo "xcheck: $$order $$(grep -m 1 'edges watched' $$log | sed 's/^xcheck: //')"; \
+	  else \
+	    echo "xcheck: $$order FAIL, see $$log"; grep -m 5 '^xcheck: .* is ' $$log; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "xcheck: $$failed of $(words $(XCHECK_ORDERS)) release orders failed"; \
+	test $$failed -eq 0
+
+reset-xcheck-cases:
+	@mkdir -p $(SIM_DIR)
+	@missed=0; \
+	for case in $(XCHECK_CASES); do \
+	  name=$$(basename $$case .f); \
+	  log=$(SIM_DIR)/$$name.log; \
+	  if $(XCHECK_SIM) -f $$case > $$log 2>&1; then \
+	    echo "xcheck: $$name passed but must fail"; missed=$$((missed + 1)); \
+	  else \
+	    echo "xcheck: $$name fails as it must: $$(grep -m 1 -E 'unknown control|never rose' $$log | sed 's/.*xcheck: //')"; \
+	  fi; \
+	done; \
+	test $$missed -eq 0

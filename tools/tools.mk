@@ -12,9 +12,15 @@ PNR           := laypnr -no_init -no_splash -exit
 # Simulation
 SIM           := poppy sim
 SIM_BUILD     := poppy verilate
+include tools/sim.mk
 
 # Equivalence
+EQUIV         := eqcheck
 EQUIV_THREADS := 4
 EQUIV_WALL_S  := 3600
 EQUIV_SCRIPT  := tools/equiv.tcl
-EQUIV_RUN      = tclsh $(EQUIV_SCRIPT) -threads $(EQUIV_THREADS) -wall $(EQUIV_WALL_S) -platform $(PLATFORM_DIR)
+EQUIV_RUN      = tclsh $(EQUIV_SCRIPT) -checker $(EQUIV) -threads $(EQUIV_THREADS) -wall $(EQUIV_WALL_S) \
+  -platform $(PLATFORM_DIR)
+
+# Commands that must be on PATH
+TOOL_COMMANDS := $(SYNTH) $(firstword $(PNR)) $(firstword $(SIM)) $(EQUIV)
