@@ -35,10 +35,12 @@ SDC_amo_slice     := constraints/amo_slice.func.sdc
 # Stage keys
 # A key file holds a hash of the stage's inputs and command. It is rewritten only
 # when the hash changes, so a stage is redone when content changes, not dates.
+# The next hash goes to a file of the shell's own, because make calls that run
+# side by side check the same keys.
 define write_key
 	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+	@next=$@.$$$$; { echo '$(2)'; sha256sum $(1); } | sha256sum > $$next; \
+	  if cmp -s $$next $@; then rm $$next; else mv $$next $@; fi
 endef
 
 .PHONY: FORCE
@@ -87,15 +89,42 @@ build/equiv/%/result.txt: build/equiv/%/inputs.key build/%/synth.v
 .PHONY: $(addprefix equiv-,$(PARTITIONS))
 $(addprefix equiv-,$(PARTITIONS)): equiv-%: build/equiv/%/result.txt
 
+# Equivalence of the stitched, placed netlist with its RTL
+# The RTL ties the scan outputs low, so they are taken off both sides.
+placed_equiv_command = $(EQUIV_RUN) -top $(1) -folder build/equiv/$(1).placed -netlist build/$(1)/5_scan_stitch.v \
+  -stages build/synth/$(1)/stages -files build/synth/$(1)/files.f $(addprefix -macro ,$(SRAMS)) \
+  -clock core_clk -constant scan_en=0 -remove_port scan_out
+
+.PRECIOUS: build/equiv/%.placed/inputs.key
+build/equiv/%.placed/inputs.key: build/%/5_scan_stitch.v FORCE
+	$(call write_key,build/$*/5_scan_stitch.v $(RTL_$*) $(EQUIV_SCRIPT),$(call placed_equiv_command,$*))
+
+build/equiv/%.placed/result.txt: build/equiv/%.placed/inputs.key
+	@echo "equiv: $* placed"
+	@$(call placed_equiv_command,$*)
+
+.PHONY: $(addprefix equiv-placed-,$(PARTITIONS))
+$(addprefix equiv-placed-,$(PARTITIONS)): equiv-placed-%: build/equiv/%.placed/result.txt
+
 # Early sign-off of the constraints
 # It judges the synthesized netlist unless EARLY_<level> names a placed DEF.
+# EARLY_OPTIONS_<level> can set [vars] entries, as -D blocks=FOLDER.
+SIGNOFF_CORES   ?= 4
 EARLY_amo_bank  ?= build/amo_bank/synth.v
 EARLY_amo_order ?= build/amo_order/synth.v
 EARLY_amo_slice ?= build/amo_slice/synth.v
 
 .PHONY: $(addprefix early-,$(LEVELS))
 $(addprefix early-,$(LEVELS)): early-%: $$(EARLY_$$*)
-	signoff run signoff/$*.toml --early $< --out build/signoff/$*.early
+	signoff run signoff/$*.toml --early $< -j $(SIGNOFF_CORES) $(EARLY_OPTIONS_$*) --out build/signoff/$*.early
+
+# Lock, design and testbench checks of the sign-off command
+.PHONY: $(addprefix signoff-bench-,$(LEVELS))
+# Mutants joined once the testbench passed; coverage joins at RTL freeze.
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+
+$(addprefix signoff-bench-,$(LEVELS)): signoff-bench-%:
+	signoff run signoff/$*.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/$*.ci
 
 # Protocol models
 .PHONY: model
@@ -103,10 +132,19 @@ model:
 	$(MAKE) -C model
 
 # Testbench
-BENCH_SCRIPT ?= tb/run_bench.sh
+BENCH_SCRIPT ?= scripts/run_bench.sh
 
 .PHONY: sim bench
 sim bench:
 	SIM="$(SIM)" SIM_BUILD="$(SIM_BUILD)" sh $(BENCH_SCRIPT)
+
+# Continuous integration
+.PHONY: ci
+ci:
+	@bash scripts/ci.sh
+
+# Print a variable, as in make print-TOOL_COMMANDS
+print-%:
+	@echo $($*)
 
 -include flow/pnr.mk
