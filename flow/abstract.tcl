@@ -4,8 +4,9 @@ source [file join $::env(FLOW_DIR) load.tcl]
 set corner $::env(CORNER)
 set view [string map {SS slow FF fast TT typical} $corner]
 
+set stage $::env(ABSTRACT_STAGE)
 read_corner_libraries $corner
-read_db [file join $build_dir 6_detail_place.odb]
+read_db [file join $build_dir $stage.odb]
 source $platform_dir/setRC.tcl
 
 # Read the constraints without driving cells.
@@ -24,9 +25,16 @@ foreach source_file [glob [file join [file dirname $::env(SDC)] *.sdc]] {
   close $source
   close $copy
 }
+set routed [expr {$stage ne "6_detail_place"}]
+set ::clock_tree_built $routed
 read_sdc [file join $copy_dir [file tail $::env(SDC)]]
 
-estimate_parasitics -placement
+# Time the extracted wires of a routed design, else the placement estimate
+if {$routed} {
+  extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patterns.rules]
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${level}_$view -cell_name $level [file join $build_dir abstract_$view.lib]
 
 # Write the layout view once, with the slow corner

@@ -7,7 +7,10 @@ if {[llength $store_rams] != 5 || [llength $slot_rams] != 1} {
 }
 
 # Stand the memories in two rows of a facing pair and one single, centred
-# across the partition and against its north edge. The singles face east.
+# across the partition and against its north edge. The singles face east,
+# each at the top of its row, so that the rows under the short slot memory
+# join the south strip rather than open a pocket at the middle of the
+# partition, where every north record crosses.
 set ram_width [expr {[[[lindex $store_rams 0] getMaster] getWidth] / double($dbu)}]
 set ram_height [expr {[[[lindex $store_rams 0] getMaster] getHeight] / double($dbu)}]
 set row_width [expr {3 * $ram_width + $MACRO_CHANNEL + $MACRO_BACK_GAP}]
@@ -17,7 +20,8 @@ set rows [list [lrange $store_rams 0 2] [concat [lrange $store_rams 3 4] $slot_r
 foreach row $rows {
   lassign $row left right single
   set x [place_facing_pair $left $right $x_start $y $MACRO_CHANNEL]
-  place_instance $single [expr {$x + $MACRO_BACK_GAP}] $y MY
+  set single_height [expr {[[$single getMaster] getHeight] / double($dbu)}]
+  place_instance $single [expr {$x + $MACRO_BACK_GAP}] [snap [expr {$y + $ram_height - $single_height}] $GRID_Y] MY
   set y [snap [expr {$y - $ram_height - 2 * $MACRO_HALO}] $GRID_Y]
 }
 

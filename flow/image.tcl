@@ -19,7 +19,14 @@ foreach block $HARD_BLOCKS {
 }
 read_def $::env(DEF)
 
+# Size the picture by width or by resolution
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set size [list -width $::env(IMAGE_WIDTH)]
+} else {
+  set size [list -resolution $::env(IMAGE_RESOLUTION)]
+}
+
 # Draw cells, macros and pins without the power grid
-save_image -resolution $::env(IMAGE_RESOLUTION) {*}[expr {[info exists ::env(IMAGE_AREA)] ? [list -area $::env(IMAGE_AREA)] : {}}] \
+save_image {*}$size {*}[expr {[info exists ::env(IMAGE_AREA)] ? [list -area $::env(IMAGE_AREA)] : {}}] \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(IMAGE)

@@ -7,7 +7,7 @@ set build_dir $::env(BUILD_DIR)
 source [file join $flow_dir settings common.tcl]
 source [file join $flow_dir settings $level.tcl]
 
-set_thread_count 4
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # Read technology and cell views
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -21,23 +21,24 @@ foreach block $HARD_BLOCKS {
   read_lef [file join $::env(BLOCK_DIR) $block $block.lef]
 }
 
-# Read timing views of one corner
-proc read_corner_libraries {corner} {
+# Read timing views of one corner, into one scene of several if named
+proc read_corner_libraries {corner {scene ""}} {
   global platform_dir CELL_VTS SRAM_MACROS HARD_BLOCKS
   set lib_dir $platform_dir/lib/NLDM
+  set target [expr {$scene eq "" ? {} : [list -corner $scene]}]
   foreach vt $CELL_VTS {
     set tag [string map {R RVT L LVT SL SLVT} $vt]
     foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${tag}_${corner}_nldm_2*.lib*]] 0]
+      read_liberty {*}$target [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${tag}_${corner}_nldm_2*.lib*]] 0]
     }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib
+    read_liberty {*}$target $lib_dir/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib
   }
   foreach macro $SRAM_MACROS {
-    read_liberty $lib_dir/$macro.lib
+    read_liberty {*}$target $lib_dir/$macro.lib
   }
   set view [string map {SS slow FF fast TT typical} $corner]
   foreach block $HARD_BLOCKS {
-    read_liberty [file join $::env(BLOCK_DIR) $block abstract_$view.lib]
+    read_liberty {*}$target [file join $::env(BLOCK_DIR) $block abstract_$view.lib]
   }
 }
 
@@ -50,6 +51,20 @@ proc open_stage {stage {corner SS}} {
   source $platform_dir/setRC.tcl
 }
 
+# Open a saved stage at the slow and the fast corner. The SRAMs have one
+# typical view, which both corners read.
+proc open_stage_corners {stage {tree_built 1}} {
+  global build_dir platform_dir CLOCK_WIRE_LAYER
+  define_corners slow fast
+  read_corner_libraries SS slow
+  read_corner_libraries FF fast
+  read_db [file join $build_dir $stage.odb]
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
+  set ::clock_tree_built $tree_built
+  read_sdc $::env(SDC)
+}
+
 # Save a stage as database and DEF
 proc save_stage {stage} {
   global build_dir
@@ -57,3 +72,25 @@ proc save_stage {stage} {
   write_def [file join $build_dir $stage.def]
 }
 
+
+# Write the figures of a stage at each corner, and print them
+proc report_stage {stage} {
+  global build_dir
+  set lines {}
+  foreach scene {slow fast} {
+    lappend lines [format "%-24s %.1f" setup_wns_${scene}_ps [sta::worst_slack -max -scene $scene]]
+    lappend lines [format "%-24s %.1f" setup_tns_${scene}_ps [sta::total_negative_slack -max -scene $scene]]
+    lappend lines [format "%-24s %.1f" hold_wns_${scene}_ps [sta::worst_slack -min -scene $scene]]
+    lappend lines [format "%-24s %.1f" hold_tns_${scene}_ps [sta::total_negative_slack -min -scene $scene]]
+  }
+  lappend lines [format "%-24s %d" setup_failing_ends [sta::endpoint_violation_count max]]
+  lappend lines [format "%-24s %d" hold_failing_ends [sta::endpoint_violation_count min]]
+  lappend lines [format "%-24s %d" slew_violations [sta::max_slew_violation_count]]
+  lappend lines [format "%-24s %d" cap_violations [sta::max_capacitance_violation_count]]
+  lappend lines [format "%-24s %d" fanout_violations [sta::max_fanout_violation_count]]
+  set summary [open [file join $build_dir reports $stage.rpt] w]
+  puts $summary [join $lines "\n"]
+  close $summary
+  puts "$stage figures"
+  puts [join $lines "\n"]
+}

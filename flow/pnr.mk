@@ -1,12 +1,16 @@
-# Floorplan, placement and global route of the partitions and the top
+# Layout flow of the partitions and the top
 
 PNR_LEVELS      := amo_bank amo_order amo_slice
+PNR_CELL_LEFS    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 PNR_PARTITIONS  := amo_bank amo_order
 PNR_FLOW        := flow
 PNR_BUILD       := build
 PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD        ?= openroad
 PYTHON_EXE      ?= python3
+PNR_THREADS       ?= 4
+PNR_ROUTE_THREADS ?= 8
 
 # Netlists and constraints of each level
 NETLIST_amo_bank  ?= $(PNR_BUILD)/amo_bank/synth.v
@@ -16,12 +20,13 @@ SDC_amo_bank      ?= constraints/amo_bank.func.sdc
 SDC_amo_order     ?= constraints/amo_order.func.sdc
 SDC_amo_slice     ?= constraints/amo_slice.func.sdc
 
-PNR_STAGES := 1_floorplan 2_power 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place
+PNR_STAGES := 1_floorplan 2_power 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place \
+  7_cts 8_route 9_fill 10_eco final
 
 # Environment of one run on level $(1)
 pnr_env = FLOW_DIR=$(PNR_FLOW) PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) \
   BUILD_DIR=$(PNR_BUILD)/$(1) BLOCK_DIR=$(PNR_BUILD) \
-  NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1))
+  NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) THREADS=$(PNR_THREADS)
 
 # Run script $(1) on level $(2), with more settings $(3), and keep its log as $(4)
 define pnr_run
@@ -61,18 +66,52 @@ $(PNR_BUILD)/%/6_detail_place.odb: $(PNR_BUILD)/%/5_scan_stitch.odb $(PNR_FLOW)/
 $(PNR_BUILD)/%/reports/timing.rpt: $(PNR_BUILD)/%/6_detail_place.odb $(PNR_FLOW)/timing.tcl
 	$(call pnr_run,$(PNR_FLOW)/timing.tcl,$*,,timing)
 
-# Abstract of a partition, one session for each corner
+# Abstract of a partition from its routed design, one session for each corner
 PNR_ABSTRACTS := $(foreach block,$(PNR_PARTITIONS),$(PNR_BUILD)/$(block)/$(block).lef)
+ABSTRACT_STAGE ?= final
 
-$(PNR_ABSTRACTS): $(PNR_BUILD)/%.lef: $$(dir $$@)6_detail_place.odb $(PNR_FLOW)/abstract.tcl
-	$(call pnr_run,$(PNR_FLOW)/abstract.tcl,$(notdir $*),CORNER=SS,abstract_slow)
-	$(call pnr_run,$(PNR_FLOW)/abstract.tcl,$(notdir $*),CORNER=FF,abstract_fast)
+$(PNR_ABSTRACTS): $(PNR_BUILD)/%.lef: $$(dir $$@)$(ABSTRACT_STAGE).odb $(PNR_FLOW)/abstract.tcl
+	$(call pnr_run,$(PNR_FLOW)/abstract.tcl,$(notdir $*),CORNER=SS ABSTRACT_STAGE=$(ABSTRACT_STAGE),abstract_slow)
+	$(call pnr_run,$(PNR_FLOW)/abstract.tcl,$(notdir $*),CORNER=TT ABSTRACT_STAGE=$(ABSTRACT_STAGE),abstract_typical)
+	$(call pnr_run,$(PNR_FLOW)/abstract.tcl,$(notdir $*),CORNER=FF ABSTRACT_STAGE=$(ABSTRACT_STAGE),abstract_fast)
 
 # The top starts from the partitions' abstracts
 $(PNR_BUILD)/amo_slice/1_floorplan.odb: $(PNR_ABSTRACTS)
 
 $(PNR_BUILD)/%/7_global_route.odb: $(PNR_BUILD)/%/6_detail_place.odb $(PNR_FLOW)/global_route.tcl
 	$(call pnr_run,$(PNR_FLOW)/global_route.tcl,$*,,global_route)
+
+# Clock tree, routing, fill and the repair of the routed design
+$(PNR_BUILD)/%/7_cts.odb: $(PNR_BUILD)/%/6_detail_place.odb $(PNR_FLOW)/cts.tcl
+	$(call pnr_run,$(PNR_FLOW)/cts.tcl,$*,,cts)
+
+$(PNR_BUILD)/%/8_route.odb: $(PNR_BUILD)/%/7_cts.odb $(PNR_FLOW)/route.tcl
+	$(call pnr_run,$(PNR_FLOW)/route.tcl,$*,THREADS=$(PNR_ROUTE_THREADS),route)
+
+$(PNR_BUILD)/%/9_fill.odb: $(PNR_BUILD)/%/8_route.odb $(PNR_FLOW)/fill.tcl
+	$(call pnr_run,$(PNR_FLOW)/fill.tcl,$*,,fill)
+
+$(PNR_BUILD)/%/10_eco.odb: $(PNR_BUILD)/%/9_fill.odb $(PNR_FLOW)/eco.tcl
+	$(call pnr_run,$(PNR_FLOW)/eco.tcl,$*,THREADS=$(PNR_ROUTE_THREADS),eco)
+
+$(PNR_BUILD)/%/final.odb: $(PNR_BUILD)/%/10_eco.odb $(PNR_FLOW)/final.tcl
+	$(call pnr_run,$(PNR_FLOW)/final.tcl,$*,,final)
+
+# GDS of a level, merged by KLayout with the cells' layouts. No layout of the
+# fakeram macros exists, so they stay empty cells.
+PNR_SRAMS ?= fakeram_256x128 fakeram7_256x32
+PNR_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PNR_LEFS_amo_bank  = $(PNR_CELL_LEFS) $(foreach macro,$(PNR_SRAMS),$(PLATFORM_DIR)/lef/$(macro).lef)
+PNR_LEFS_amo_order = $(PNR_LEFS_amo_bank)
+PNR_LEFS_amo_slice = $(PNR_CELL_LEFS) $(PNR_ABSTRACTS)
+PNR_GDS_amo_slice  = $(foreach block,$(PNR_PARTITIONS),$(PNR_BUILD)/$(block)/final.gds)
+
+$(PNR_BUILD)/%/final.gds: $(PNR_BUILD)/%/final.odb $(PNR_FLOW)/gds.py $$(PNR_GDS_$$*)
+	@echo "pnr: $* gds"
+	@$(PYTHON_EXE) $(PNR_FLOW)/gds.py --def $(PNR_BUILD)/$*/final.def \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PNR_LEFS_$*) \
+	  --gds $(PNR_CELL_GDS) $(PNR_GDS_$*) --empty 'fakeram.*' --out $@ \
+	  > $(PNR_BUILD)/$*/logs/gds.log 2>&1 || (tail -20 $(PNR_BUILD)/$*/logs/gds.log; exit 1)
 
 # Pictures are drawn from the DEF by the open tool
 $(PNR_BUILD)/%/images/placed.png: $(PNR_BUILD)/%/6_detail_place.odb $(PNR_FLOW)/image.tcl
@@ -81,9 +120,13 @@ $(PNR_BUILD)/%/images/placed.png: $(PNR_BUILD)/%/6_detail_place.odb $(PNR_FLOW)/
 	@$(call pnr_env,$*) IMAGE_RESOLUTION=0.25 DEF=$(PNR_BUILD)/$*/6_detail_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit $(PNR_FLOW)/image.tcl > $(PNR_BUILD)/$*/logs/image.log 2>&1
 
+$(PNR_BUILD)/%/images/routed.png: $(PNR_BUILD)/%/final.odb $(PNR_FLOW)/image.tcl
+	@mkdir -p $(dir $@)
+	@echo "pnr: $* routed picture"
+	@$(call pnr_env,$*) IMAGE_WIDTH=800 DEF=$(PNR_BUILD)/$*/final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit $(PNR_FLOW)/image.tcl > $(PNR_BUILD)/$*/logs/image_routed.log 2>&1
+
 # Congestion map of the top's global route, drawn by KLayout's Python module
-PNR_CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 $(PNR_BUILD)/amo_slice/images/congestion.png: $(PNR_BUILD)/amo_slice/7_global_route.odb $(PNR_FLOW)/congestion_map.py
 	@mkdir -p $(dir $@)
@@ -114,7 +157,7 @@ check-floorplan-cases: $(PNR_BUILD)/amo_bank/$(CHECK_STAGE).odb scripts/check_fl
 .PHONY: pnr pnr-partitions check-floorplan-cases $(addprefix pnr-,$(PNR_LEVELS)) $(addprefix check-floorplan-,$(PNR_LEVELS))
 
 pnr-amo_bank pnr-amo_order: pnr-%: $(PNR_BUILD)/%/reports/timing.rpt $(PNR_BUILD)/%/$$*.lef \
-    $(PNR_BUILD)/%/images/placed.png check-floorplan-%
+    $(PNR_BUILD)/%/final.gds $(PNR_BUILD)/%/images/placed.png $(PNR_BUILD)/%/images/routed.png check-floorplan-%
 
 pnr-amo_slice: pnr-%: $(PNR_BUILD)/%/reports/timing.rpt $(PNR_BUILD)/%/7_global_route.odb \
     $(PNR_BUILD)/%/images/placed.png $(PNR_BUILD)/%/images/congestion.png check-floorplan-%
@@ -122,3 +165,33 @@ pnr-amo_slice: pnr-%: $(PNR_BUILD)/%/reports/timing.rpt $(PNR_BUILD)/%/7_global_
 pnr-partitions: $(addprefix pnr-,$(PNR_PARTITIONS))
 
 pnr: $(addprefix pnr-,$(PNR_LEVELS)) check-floorplan-cases
+
+# Check stage after global placement and scan stitching
+# It holds the stitched design to its constraints, macro rules and supplies,
+# and writes the netlist for the equivalence check only when all of them pass.
+$(PNR_BUILD)/%/5_scan_stitch.v: $(PNR_BUILD)/%/5_scan_stitch.odb $(PNR_FLOW)/check_stage.tcl \
+    $$(wildcard $$(dir $$(SDC_$$*))*.sdc)
+	@mkdir -p $(PNR_BUILD)/$*/logs
+	@echo "pnr: $* check_stage"
+	@$(call pnr_env,$*) CHECK_NETLIST=$@ $(PNR) $(PNR_FLOW)/check_stage.tcl \
+	  > $(PNR_BUILD)/$*/logs/check_stage.log 2>&1; status=$$?; \
+	  grep -E '^  (pass|FAIL) |^          |^check_stage:' $(PNR_BUILD)/$*/logs/check_stage.log; \
+	  [ $$status -eq 0 ] || { echo "check_stage: see $(PNR_BUILD)/$*/logs/check_stage.log"; exit 1; }
+
+# The check stage must fail on each bad input kept as a case. An SDC case
+# stands in for the bank's constraints, and a Tcl case changes the database.
+CHECK_STAGE_CASES := $(wildcard tests/cases/check_*.sdc tests/cases/check_*.tcl)
+
+check-stage-cases: $(PNR_BUILD)/amo_bank/5_scan_stitch.odb $(PNR_FLOW)/check_stage.tcl $(CHECK_STAGE_CASES)
+	@for bad in $(CHECK_STAGE_CASES); do \
+	  log=$(PNR_BUILD)/amo_bank/logs/$$(basename $$bad).log; \
+	  case $$bad in *.sdc) fault=SDC=$$bad ;; *) fault=CHECK_CASE=$$bad ;; esac; \
+	  echo "check_stage case $$bad"; \
+	  if env $(call pnr_env,amo_bank) $$fault $(PNR) $(PNR_FLOW)/check_stage.tcl > $$log 2>&1; then \
+	    echo "  the check passed a bad input, see $$log"; exit 1; \
+	  fi; \
+	  grep -E '^  FAIL |^          ' $$log || { echo "  the check stopped without a finding, see $$log"; exit 1; }; \
+	done
+
+.PHONY: check-stage-cases $(addprefix check-stage-,$(PNR_LEVELS))
+$(addprefix check-stage-,$(PNR_LEVELS)): check-stage-%: $(PNR_BUILD)/%/5_scan_stitch.v

@@ -199,10 +199,13 @@ proc cluster_pins {pins size} {
   return [split_clusters $members $size]
 }
 
-proc buffer_cluster {members name source_net} {
+proc buffer_cluster {members name source_net {master_name ""}} {
   global SCAN_BUFFER
+  if {$master_name eq ""} {
+    set master_name $SCAN_BUFFER
+  }
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $SCAN_BUFFER] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
   set net [odb::dbNet_create $block "${name}_net"]
   set x_sum 0
   set y_sum 0
@@ -266,6 +269,19 @@ if {[llength $leaf_inputs] > $SCAN_FANOUT} {
     incr number
   }
 }
+
+# Drive the upper level from one root buffer, so that the port has one load
+set upper_inputs {}
+foreach iterm [$scan_enable getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend upper_inputs $iterm
+  }
+}
+if {[llength $upper_inputs] > 1} {
+  set cluster [lindex [cluster_pins $upper_inputs [llength $upper_inputs]] 0]
+  buffer_cluster $cluster scan_en_root $scan_enable $SCAN_ROOT_BUFFER
+}
+
 # Keep the tree out of later repair, which sees scan_en held constant
 $scan_enable setDoNotTouch 1
 foreach inst [$block getInsts] {
@@ -275,6 +291,42 @@ foreach inst [$block getInsts] {
   }
 }
 puts "scan_en drives [llength $loads] pins through [llength $leaf_inputs] leaf buffers"
+
+# Put a buffer between each scan port and its chain, since the ports were
+# joined to the flops after the ports were buffered
+proc buffer_port {bterm name} {
+  global SCAN_BUFFER
+  set block [ord::get_db_block]
+  set net [$bterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $SCAN_BUFFER] $name]
+  set inner [odb::dbNet_create $block "${name}_net"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  lassign [$bterm getFirstPinLocation] ok x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+set ports 0
+dict for {clock chain_indices} $SCAN_CHAINS {
+  foreach index $chain_indices {
+    buffer_port [$block findBTerm "scan_in\[$index\]"] scan_in_buffer_$index
+    buffer_port [$block findBTerm "scan_out\[$index\]"] scan_out_buffer_$index
+    incr ports 2
+  }
+}
+puts "buffered $ports scan ports"
 
 global_connect
 save_stage 5_scan_stitch

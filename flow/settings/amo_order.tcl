@@ -5,7 +5,8 @@ set SRAM_MACROS {fakeram_256x128 fakeram7_256x32}
 # floorplan
 set DIE_WIDTH $ORDER_WIDTH
 set DIE_HEIGHT $ORDER_HEIGHT
-set UTILIZATION_RANGE {50 60}
+# The outline is set by its wires, not its area (settings/common.tcl)
+set UTILIZATION_RANGE {45 60}
 set MACRO_HALO 2.16
 set MACRO_CHANNEL 10.8
 set MACRO_BACK_GAP 1.08
