@@ -6,18 +6,19 @@ work. A second review of the revised plan found five more cases (DR-15 to
 DR-19). Each
 finding below has a failing case worked through the plan, and the plan was
 changed for every one that needed it. The covering column names the
-testbench run, model or flow run that must show the fix. All of them are
-planned until they have run, and the result column is filled in as they do.
+testbench runs (``scripts/run_bench.sh``), protocol models (``model/``) and
+flow runs (``runs/``) that show the fix. The result column gives what has run
+and its outcome, and "planned" stands where nothing has run yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 9 27 18 10
+   :widths: 6 26 8 24 18 18
 
    * - ID
      - Failing case
      - Severity
      - Fix or reason for none
-     - Covered by (planned)
+     - Covered by
      - Result
    * - DR-1
      - A line's queue mixes kinds. Two CAS_WAITs on different words wait on
@@ -28,9 +29,10 @@ planned until they have run, and the result column is filled in as they do.
      - One kind of waiter per line, the other kind is answered RETRY. A release
        hands the lock to the head of a lock queue, and a write retries every
        parked CAS_WAIT in arrival order.
-     - protocol model; testbench runs ``lock_handoff``, ``cas_wait``,
-       ``waiter_full``
-     - planned
+     - queues model; testbench runs ``directed`` (CAS_WAITs on two words,
+       each kind refused on the other's queue, in every bank), ``locks``,
+       ``full``
+     - The queues model and all three runs pass.
    * - DR-2
      - Two writes wake C1 and then C2, both fail, and putting each back at the
        head reverses their order. Leaving the woken entry unmarked lets a second
@@ -38,8 +40,9 @@ planned until they have run, and the result column is filled in as they do.
      - serious
      - A woken entry keeps its place, marked in flight, until its retry
        executes, and a write that finds an entry in flight adds no wake.
-     - protocol model; testbench run ``cas_wait``
-     - planned
+     - queues model; testbench run ``directed`` (two waiters failing on
+       back-to-back writes, two writes during a pass)
+     - The queues model and ``directed`` pass.
    * - DR-3
      - An acquire and the owner's release arrive in consecutive cycles. The
        release's wake reads the park store before the acquire's park is
@@ -49,8 +52,10 @@ planned until they have run, and the result column is filled in as they do.
      - Fixed latency for every operation, one issue per cycle, records in issue
        order. A park is written in its own record's cycle and its wake comes in
        a later record.
-     - pipeline model; testbench run ``back_to_back`` (every bank)
-     - planned
+     - pipeline model; testbench run ``directed`` (acquire and release, and
+       CAS_WAIT and write, back to back in every bank)
+     - The pipeline model and ``directed`` pass, with every wake at 5 or 6
+       cycles.
    * - DR-4
      - Three writes in consecutive cycles each wake a waiter of one bank. With
        one wake credit per bank the third is back 10 cycles after its write,
@@ -60,16 +65,19 @@ planned until they have run, and the result column is filled in as they do.
        retried CAS_WAIT carries the next wake, so there is no wake queue. The
        round trip is 5 cycles, 6 when the spacing rule delays it.
      - wake assertion in the top RTL over every run; ``wake_cycles`` from
-       every testbench run
-     - planned
+       every testbench run, 6 reached in ``directed`` (reissue held by the
+       spacing rule)
+     - The assertion held in all ten runs, and ``wake_cycles`` is at most 6.
    * - DR-5
      - Result queues in the ordering partition for same-line traffic need about
        12,400 scan flops, about 4,500 um2 against 2,500 um2 for all its cells.
      - serious
      - The fixed-latency discipline of DR-3 removes the queues. The partition
        selects the one valid record each cycle.
-     - first synthesis (cells and flops per level); testbench run ``sameline``
-     - planned
+     - first synthesis (cells and flops per level); testbench run
+       ``same_line``
+     - ``amo_order`` has 7,110 cells and 1,904 flops in 1,022 um2.
+       ``sameline_per_kcycle`` is 1,000.
    * - DR-6
      - A response port with a registered ready sees a stall a cycle late, so it
        overwrites, repeats or halves responses.
@@ -79,7 +87,7 @@ planned until they have run, and the result column is filled in as they do.
        cycle.
      - testbench run ``workload`` (every tag answered once, one response per
        cycle)
-     - planned
+     - Passes, with ``retired_per_kcycle`` 1,000 and a latency of 7 cycles.
    * - DR-7
      - A reset of one clock domain alone puts the configuration handshake out of
        step, so the core loads reset values or performs a write whose AHB access
@@ -89,24 +97,25 @@ planned until they have run, and the result column is filled in as they do.
        domain's synchronizer. The core's copy of ``CTRL`` and the counters take
        the core reset only.
      - testbench runs ``ahb_reset`` (odd and even number of writes),
-       ``core_reset`` (during an AHB write); sign-off crossing check
-     - planned
+       ``core_reset`` (during a ``CTRL`` write); sign-off crossing check
+     - Both runs pass. The crossing check is planned.
    * - DR-8
      - A core reset clears the line register while it holds a dirty line, and
        writes that were already answered are lost.
      - minor
      - The line register keeps its contents through a core reset and is
        written back at the start of the metadata sweep.
-     - testbench run ``core_reset`` (write, reset mid-stream, read back)
-     - planned
+     - testbench run ``core_reset`` (writes, reset at four phases, read back)
+     - Passes.
    * - DR-9
      - With all five partitions in one row, a far bank's 700 result wires must
        turn in a 12 um channel, 91% of the tracks before any strap or via.
      - serious
      - Banks in two columns around the ordering partition, every result edge
        facing it across a 12 um channel.
-     - top global route (overflow, congestion map); floorplan target check
-     - planned
+     - top global route (overflow, congestion map); floorplan check
+     - Run 4 has an overflow of 672 and no area above 104% of what detailed
+       routing can fill. The floorplan check passes.
    * - DR-10
      - Under full scan every flop is a 0.3645 um2 scan flop, and the bank's
        registers alone fill its planned cell area.
@@ -115,7 +124,8 @@ planned until they have run, and the result column is filled in as they do.
        at 54%. Bank 196 x 92 um, ordering partition 90 x 194 um, outline about
        530 x 265 um.
      - first synthesis (area per level); placed utilization of each partition
-     - planned
+     - The bank has 5,371 flops in 2,428 um2 of cells. The bank is placed at
+       55.4% and the ordering partition at 57.0%.
    * - DR-11
      - With 360 ps of insertion delay on the ring's second stage, the path to
        ``ring_out`` appeared to need 614 ps against 560 ps.
@@ -124,7 +134,7 @@ planned until they have run, and the result column is filled in as they do.
        cancels and the path needs about 254 ps. The top tree holds every top
        register within 5% of the period of the mean.
      - top sign-off timing of ``ring_out``; sign-off port skew
-     - planned
+     - planned, as no clock tree has been built
    * - DR-12
      - A 64 um south strip at 60% use has 1,400 tracks for 1,400 wires before
        wakes, clock and repeater vias.
@@ -132,15 +142,17 @@ planned until they have run, and the result column is filled in as they do.
      - With the floorplan of DR-9 the strip carries only the issue bus and the
        response drop, and ``u_request`` sits under the ordering partition.
      - top global route (congestion in the south strip)
-     - planned
+     - The strip held 86% of the overflow at density 0.62. A density of 0.40
+       and the response ports under their pins brought the total to 672.
+       Detailed routing is planned.
    * - DR-13
      - The SRAMs' typical-only hold of 50 ps, with derate and uncertainty, needs
        about two buffers on every SRAM input at the fast corner, 6 to 8% more
        cells than budgeted.
      - minor
      - Counted in the area inventory of DR-10.
-     - hold repair cell count at the first clock tree run of each partition
-     - planned
+     - hold repair cell count at the first clock tree of each partition
+     - planned, as no clock tree has been built
    * - DR-14
      - A hot lock has one more acquirer than ``WAITERS``. If that acquire held
        ``req_ready`` low, the owner's release queued behind it could never
@@ -148,9 +160,9 @@ planned until they have run, and the result column is filled in as they do.
      - decision
      - An attempt that would park in a full bank is answered RETRY and the
        request port keeps flowing.
-     - testbench run ``waiter_full`` (fill a bank, RETRY answers, the release
-       behind them completes)
-     - planned
+     - testbench run ``full`` (64 parks in every bank, RETRY answers, the
+       release behind them completes)
+     - Passes in every bank.
    * - DR-15
      - An asynchronously asserted core reset can clear the registers that drive
        an SRAM's write enable and address in mid-cycle, so a write under way
@@ -159,9 +171,10 @@ planned until they have run, and the result column is filled in as they do.
      - serious
      - Both edges of every reset are synchronized and every flop uses a
        synchronous reset, so SRAM write controls change only on timed edges.
-     - four-state reset simulation; testbench run ``core_reset``; sign-off
-       crossing check
-     - planned
+     - four-state reset simulation (``make reset-xcheck``); testbench run
+       ``core_reset``; sign-off crossing check
+     - No control output is unknown after release in any of three release
+       orders, and ``core_reset`` passes. The crossing check is planned.
    * - DR-16
      - In a retry pass C2 succeeds after C1 has failed. The pass goes on from
        C3, so C1 is not retried although C2's write may let it succeed, and it
@@ -169,8 +182,9 @@ planned until they have run, and the result column is filled in as they do.
      - serious
      - A successful retry restarts the pass at the head of the remaining queue,
        which also covers any pending rescan.
-     - protocol model; testbench run ``cas_wait``
-     - planned
+     - queues model; testbench run ``directed`` (pass restart, compares 1, 2
+       and 1 then a write of 1)
+     - The queues model and ``directed`` pass.
    * - DR-17
      - During a hand-off the releasing owner sends a second release. It still
        matches the owner field, so it frees the lock or wakes the head again,
@@ -179,8 +193,9 @@ planned until they have run, and the result column is filled in as they do.
      - The owner field is cleared for the hand-off and the queue state becomes
        LOCKQ_HANDOFF. Any release during the hand-off is answered ERROR and
        wakes nothing.
-     - protocol model; testbench run ``lock_handoff``
-     - planned
+     - queues model; testbench run ``locks`` (second release during a
+       hand-off in every bank)
+     - The queues model and ``locks`` pass.
    * - DR-18
      - A CAS_WAIT in the middle of its queue succeeds on retry. With next
        pointers only, its predecessor is unknown, so it cannot be unlinked in
@@ -188,9 +203,10 @@ planned until they have run, and the result column is filled in as they do.
      - serious
      - The waiter table is doubly linked, with a previous pointer per entry
        (64 x 6 = 384 more flops per bank).
-     - protocol model; pipeline model; testbench run ``cas_wait``; first
-       synthesis flop count
-     - planned
+     - queues model; pipeline model; testbench run ``directed`` (entries 3,
+       7 and 9 leave the middle and the tail); first synthesis flop count
+     - Both models and ``directed`` pass. The bank has 5,371 flops against
+       5,420 planned.
    * - DR-19
      - With ``hresetn`` released through a synchronizer, the slave leaves reset
        two ``hclk`` cycles after the bus does. A transfer in the first cycle
@@ -201,4 +217,5 @@ planned until they have run, and the result column is filled in as they do.
        address phase is captured.
      - testbench run ``ahb_reset`` (access in the first cycle); sign-off
        crossing check
-     - planned
+     - Passes, and every run reads ``ID`` in the first cycle after
+       ``hresetn``. The crossing check is planned.
