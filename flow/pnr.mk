@@ -195,3 +195,105 @@ check-stage-cases: $(PNR_BUILD)/amo_bank/5_scan_stitch.odb $(PNR_FLOW)/check_sta
 
 .PHONY: check-stage-cases $(addprefix check-stage-,$(PNR_LEVELS))
 $(addprefix check-stage-,$(PNR_LEVELS)): check-stage-%: $(PNR_BUILD)/%/5_scan_stitch.v
+
+# Checks of the routed levels
+# They read the layout as it stands and never rebuild it, so their targets
+# name no stage of the flow. The chain report is redone when it is older than
+# the stitched design.
+define chain_report
+	@for level in $(1); do \
+	  report=$(PNR_BUILD)/$$level/reports/scan_chains.txt; \
+	  test -f $(PNR_BUILD)/$$level/5_scan_stitch.odb || { echo "no stitched design of $$level"; exit 1; }; \
+	  if [ ! $$report -nt $(PNR_BUILD)/$$level/5_scan_stitch.odb ] || [ $(PNR_FLOW)/scan_chains.tcl -nt $$report ]; then \
+	    mkdir -p $(PNR_BUILD)/$$level/logs $(PNR_BUILD)/$$level/reports; \
+	    echo "pnr: $$level scan_chains"; \
+	    $(call pnr_env,$$level) $(PNR) $(PNR_FLOW)/scan_chains.tcl > $(PNR_BUILD)/$$level/logs/scan_chains.log 2>&1 \
+	      || { tail -20 $(PNR_BUILD)/$$level/logs/scan_chains.log; exit 1; }; \
+	  fi; \
+	done
+endef
+
+# Scan shift simulation through every chain of a routed level
+SCAN_MODELS := tests/models/asap7_seq_cells.v $(foreach macro,$(PNR_SRAMS),tb/models/$(macro).sv)
+SCAN_SHIFT   = PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/scan_shift.py --build $(PNR_BUILD) \
+  --models $(SCAN_MODELS) --threads $(PNR_THREADS)
+SCAN_LEVELS_amo_bank  := amo_bank
+SCAN_LEVELS_amo_order := amo_order
+SCAN_LEVELS_amo_slice := $(PNR_PARTITIONS) amo_slice
+
+.PHONY: scan-shift scan-shift-cases $(addprefix scan-shift-,$(PNR_LEVELS))
+scan-shift: $(addprefix scan-shift-,$(PNR_LEVELS))
+
+$(addprefix scan-shift-,$(PNR_LEVELS)): scan-shift-%:
+	$(call chain_report,$(SCAN_LEVELS_$*))
+	@$(SCAN_SHIFT) $*
+
+# Flat timing of the slice with its partitions, one corner a session
+# A level's parasitics are signoff's when its run is newer than the layout, and
+# else extracted here.
+FLAT_DIR     := $(PNR_BUILD)/flat
+FLAT_TOP     := amo_slice
+FLAT_MODES   := func shift
+FLAT_CORNERS := SS FF
+
+.PHONY: flat-timing
+flat-timing:
+	@for level in $(PNR_PARTITIONS) $(FLAT_TOP); do \
+	  layout=$(PNR_BUILD)/$$level/final.odb; own=$(FLAT_DIR)/$$level/final.spef; \
+	  test -f $(PNR_BUILD)/$$level/final.v || { echo "flat_timing: no routed netlist of $$level"; exit 1; }; \
+	  for corner in $(FLAT_CORNERS); do \
+	    [ $(PNR_BUILD)/signoff/$$level/parasitics/$$corner.spef -nt $$layout ] || [ $$own -nt $$layout ] || { \
+	      echo "flat_timing: extracting $$level"; mkdir -p $(FLAT_DIR)/$$level; \
+	      $(call pnr_env,$$level) SPEF=$$own $(PNR) $(PNR_FLOW)/flat_parasitics.tcl > $(FLAT_DIR)/$$level/extract.log 2>&1 \
+	        || { tail -20 $(FLAT_DIR)/$$level/extract.log; exit 1; }; }; \
+	  done; \
+	done
+	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  log=$(FLAT_DIR)/$${mode}_$$corner.log; \
+	  $(call pnr_env,$(FLAT_TOP)) FLAT_DIR=$(FLAT_DIR) MODE=$$mode CORNER=$$corner \
+	    $(PNR) $(PNR_FLOW)/flat_timing.tcl > $$log 2>&1 || { tail -20 $$log; echo "flat_timing: no report, see $$log"; exit 1; }; \
+	  sed -n '/^flat_timing: $(FLAT_TOP) /,$$p' $$log; \
+	done; done
+
+# Cell share, utilization and clock figures of each routed level
+.PHONY: figures figures-cases $(addprefix figures-,$(PNR_LEVELS))
+figures: $(addprefix figures-,$(PNR_LEVELS))
+
+$(addprefix figures-,$(PNR_LEVELS)): figures-%:
+	@test -f $(PNR_BUILD)/$*/final.odb || { echo "level_figures: no routed design of $*"; exit 1; }
+	@$(call pnr_env,$*) $(PNR) scripts/level_figures.tcl > $(PNR_BUILD)/$*/logs/figures.log 2>&1; status=$$?; \
+	  grep -E '^  (pass|FAIL) |^level_figures: |^clock|^[a-z_]+ +[a-z_0-9]+ +[0-9]+ ' $(PNR_BUILD)/$*/logs/figures.log; exit $$status
+
+# Each case sets a limit that the bank misses, and must fail
+FIGURES_CASES := $(wildcard tests/cases/figures_*.env)
+
+figures-cases:
+	@for case in $(FIGURES_CASES); do \
+	  log=$(PNR_BUILD)/amo_bank/logs/$$(basename $$case .env).log; \
+	  echo "level_figures case $$case: $$(cat $$case)"; \
+	  if env $$(cat $$case) $(call pnr_env,amo_bank) $(PNR) scripts/level_figures.tcl > $$log 2>&1; then \
+	    echo "  the figures passed a bad limit, see $$log"; exit 1; \
+	  fi; \
+	  grep '  FAIL ' $$log || { echo "  the figures stopped without a finding, see $$log"; exit 1; }; \
+	done
+
+# Each scan case edits a copy of the ordering partition's netlist or chain
+# report, and the simulation must fail on it
+SCAN_CASES := $(wildcard tests/cases/scan_*.sed)
+
+scan-shift-cases:
+	$(call chain_report,amo_order)
+	@for case in $(SCAN_CASES); do \
+	  name=$$(basename $$case .sed); folder=$(PNR_BUILD)/amo_order/$$name; mkdir -p $$folder; \
+	  case $$name in \
+	    scan_netlist_*) original=$(PNR_BUILD)/amo_order/final.v; copy=$$folder/final.v; fault="--netlist $$copy" ;; \
+	    *) original=$(PNR_BUILD)/amo_order/reports/scan_chains.txt; copy=$$folder/scan_chains.txt; fault="--chains $$copy" ;; \
+	  esac; \
+	  sed -f $$case $$original > $$copy; \
+	  ! cmp -s $$original $$copy || { echo "scan_shift case $$case changes nothing"; exit 1; }; \
+	  echo "scan_shift case $$case"; \
+	  if $(SCAN_SHIFT) amo_order $$fault --out $$folder > $$folder/case.log 2>&1; then \
+	    echo "  the simulation passed a bad input, see $$folder/case.log"; exit 1; \
+	  fi; \
+	  grep -E 'FAIL|flop [0-9]+ is' $$folder/case.log | sort -u | head -8; \
+	done
