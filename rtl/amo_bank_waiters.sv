@@ -126,24 +126,38 @@ module amo_bank_waiters #(
     end
   end
 
+  // Hold the checks until the first reset
+  // A simulation can start from any register state, and the checks relate
+  // registers that agree only once reset has acted. The flop feeds nothing
+  // but the checks, so synthesis removes it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check the table
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     offer_valid_q == (|free_q));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     offer_valid_q |-> free_q[offer_q]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     offer_valid_q |-> ((free_q & ((WAITERS'(1) << offer_q) - WAITERS'(1))) == '0));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (free_q & in_flight_q) == '0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     take_offer |-> offer_valid_q && !free_entry);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     free_entry |-> !free_q[entry] && in_flight_q[entry]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     settle_entry |-> in_flight_q[entry]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     wake |-> !free_q[wake_entry] && !(free_entry && wake_entry == entry));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     wake && in_flight_q[wake_entry] |-> settle_entry && wake_entry == entry);
 
 endmodule

@@ -377,20 +377,34 @@ module amo_request
     end
   end
 
+  // Hold the checks until the first reset
+  // A simulation can start from any register state, and the checks relate
+  // registers that agree only once reset has acted. The flop feeds nothing
+  // but the checks, so synthesis removes it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the hold register and the registered choice
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
     !(hold_keep && arriving));
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
     arriving == reissue_valid);
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
     arriving |-> arriving_bank == reissue_bank && arriving_line == reissue_line);
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
     $past(core_rst_n) |-> hold_enable == hold_load);
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
     hold_pop |-> hold_valid);
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
     straight |-> reissue_valid && !hold_valid);
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
     skid_pop |-> skid_head_valid && !hold_valid && !reissue_valid);
 
 endmodule

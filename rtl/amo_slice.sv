@@ -449,7 +449,21 @@ module amo_slice (
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (core_rst_sync_n !== 1'b1)
+  // Hold the checks until the first reset
+  // A simulation can start from any register state, and the checks relate
+  // registers that agree only once reset has acted. The flop feeds nothing
+  // but the checks, so synthesis removes it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (core_rst_sync_n !== 1'b1 || !reset_seen)
     ($past(wake_seen, 6)
      && $past(core_rst_sync_n, 1) && $past(core_rst_sync_n, 2) && $past(core_rst_sync_n, 3)
      && $past(core_rst_sync_n, 4) && $past(core_rst_sync_n, 5) && $past(core_rst_sync_n, 6))
