@@ -664,34 +664,81 @@ slice nearest 113,000. Every entry adds 14 flip-flops and its share of the
 find-first-free and unlink logic, so the bank's size moves with it. No logic
 is added to reach a size.
 
-.. list-table:: Cell counts (to be filled from the first synthesis run)
+.. list-table:: Cell counts of the first synthesis (``WAITERS`` = 64)
    :header-rows: 1
-   :widths: 30 20 25 25
+   :widths: 30 18 22 15 15
 
    * - Level
      - Planned cells
      - Synthesized cells
      - Flip-flops
+     - SLVT
    * - ``amo_bank`` (each)
      - 20,000
-     - to be filled from the first synthesis run
-     - to be filled from the first synthesis run
+     - 15,401
+     - 5,371
+     - 6.3%
    * - ``amo_order``
      - 18,000
-     - to be filled from the first synthesis run
-     - to be filled from the first synthesis run
+     - 7,110
+     - 1,904
+     - 9.7%
    * - ``amo_slice`` top cells
      - 15,000
-     - to be filled from the first synthesis run
-     - to be filled from the first synthesis run
+     - 14,497
+     - 4,310
+     - 0.3%
    * - slice in all
      - 113,000
-     - to be filled from the first synthesis run
-     - to be filled from the first synthesis run
-   * - ``WAITERS`` chosen
-     - 64 planned
-     - to be filled from the first synthesis run
+     - 83,211
+     - 27,698
      -
+
+The counts come from the first synthesis at the slow corner, with every
+register kept and macros counted as cells (run record First synthesis). The
+bank at the largest allowed value of ``WAITERS`` has 15,401 cells, so every
+smaller value moves it further from 20,000 and the slice further from
+113,000. ``WAITERS`` is therefore 64. The shortfall is not made up with added
+logic. Layout adds the scan multiplexers, the clock trees, the port buffers
+and the hold buffers on the SRAM inputs: the routed bank has 21,607 cells and
+the routed ordering partition 15,215 (tap and fill cells left out), and the
+top had 29,446 at global route, so the placed slice holds about 131,000
+cells.
+
+Floorplan as built
+~~~~~~~~~~~~~~~~~~
+
+The first layout replaced the estimates above. The bank is 190.656 x 89.280 um:
+its height is set by the 84 um data macros standing upright, and its width by
+area at 54% utilization. The ordering partition was first drawn 86.976 um wide,
+exactly as tall as the bank column (190.080 um), but about 2,400 nets had to
+cross the line between its two rows of macros over some 2,240 tracks, so it is
+98.496 um wide. The channels are 11.52 um, the widest on the placement grid
+within 12 um. The rows add up to 30.144 + 190.080 + 40.128 = 260.352 um, and a
+2:1 outline on that height is 520.704 um wide. The columns take
+2 x 190.656 + 98.496 + 2 x 11.520 = 502.848 um, which leaves 8.928 um at the
+west and east edges. The outline is 520.704 x 260.352 um (0.1356 mm2).
+
+.. list-table:: Sizes as built
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level
+     - Width x height (um)
+     - Utilization (core)
+     - Run
+   * - ``amo_bank``
+     - 190.656 x 89.280
+     - 57.1% routed
+     - Bank partition to GDS
+   * - ``amo_order``
+     - 98.496 x 190.080
+     - 51.3% routed
+     - Ordering partition to GDS
+   * - ``amo_slice``
+     - 520.704 x 260.352
+     - 67.7% at global route, as the flow reports it
+     - Top to global route
 
 
 Verification
