@@ -3,7 +3,8 @@
 source [file join $::env(FLOW_DIR) load.tcl]
 open_stage_corners 6_detail_place 0
 set_dont_use $DONT_USE_CELLS
-set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set clock_layers [expr {[info exists CLOCK_TRUNK_LAYERS] ? [list -clock $CLOCK_TRUNK_LAYERS] : {}}]
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER {*}$clock_layers
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -23,11 +24,20 @@ foreach inst [$block getInsts] {
 }
 puts "took [expr {[llength $sram_clocks] / 2}] SRAM clock pins off the clock net"
 
+# Lay the level's own clock trunk, where it has a script for it, which names
+# the nets that the trees below start from
+set CLOCK_TREE_NETS {}
+set own_clock [file join $flow_dir cts_$level.tcl]
+if {[file exists $own_clock]} {
+  source $own_clock
+}
+
 # Build the tree
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER \
   -max_skew $CTS_MAX_SKEW -max_slew $CTS_MAX_SLEW \
-  -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER
+  -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
+  {*}[expr {[llength $CLOCK_TREE_NETS] > 0 ? [list -clk_nets $CLOCK_TREE_NETS] : {}}]
 
 # Find the leaf buffers of the register tree: tree buffers that drive flops
 proc register_leaf_buffers {} {
@@ -52,10 +62,39 @@ proc register_leaf_buffers {} {
   return $leaves
 }
 
-# Give each SRAM clock pin a buffer of its own beside it, fed from the net
-# that feeds the nearest leaf buffer, so that the SRAM is clocked about as
-# late as the registers around it
-set leaves [register_leaf_buffers]
+# Tell whether a clock net reaches the clock port through buffers alone
+proc ungated {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Give each SRAM clock pin a buffer of its own, beside the nearest leaf buffer
+# and fed from the same net, so that the SRAM is clocked about as late as the
+# registers. The buffer drives the long wire to the memory, which would
+# otherwise load the tree. Leaves behind a clock gate are passed over, since
+# the SRAMs are clocked ungated.
+set leaves {}
+foreach leaf [register_leaf_buffers] {
+  if {[ungated [[[lindex $leaf 0] findITerm A] getNet]]} {
+    lappend leaves $leaf
+  }
+}
 if {[llength $sram_clocks] > 0 && [llength $leaves] == 0} {
   error "the clock tree has no leaf buffer for the SRAM clock pins"
 }
@@ -80,7 +119,7 @@ foreach {pin old_net} $sram_clocks {
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  $buffer setLocation $pin_x $pin_y
+  $buffer setLocation {*}[$best getLocation]
   $buffer setPlacementStatus PLACED
   puts [format "clocked %s from %s, beside %s %.1f um away" [[$pin getInst] getName] [$feed getName] \
     [$best getName] [expr {$best_distance / double($dbu)}]]
@@ -88,6 +127,11 @@ foreach {pin old_net} $sram_clocks {
 }
 detailed_placement
 global_connect
+
+# Balance the level's own clock sinks, where its script has a way
+if {[info procs balance_clock_sinks] ne ""} {
+  balance_clock_sinks
+}
 
 # Time the port budgets against the tree
 set ::clock_tree_built 1

@@ -3,7 +3,8 @@
 source [file join $::env(FLOW_DIR) load.tcl]
 open_stage_corners 9_fill
 set_dont_use $DONT_USE_CELLS
-set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set clock_layers [expr {[info exists CLOCK_TRUNK_LAYERS] ? [list -clock $CLOCK_TRUNK_LAYERS] : {}}]
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER {*}$clock_layers
 
 set report_dir [file join $build_dir reports]
 set rules [file join $platform_dir rcx_patterns.rules]
@@ -12,17 +13,43 @@ set rules [file join $platform_dir rcx_patterns.rules]
 extract_parasitics -for_timing -ext_model_file $rules
 report_stage 10_eco_before
 
+# Find the ports that meet logic with no buffer between. Repair can leave
+# them where it rebuilt the logic behind a port buffer.
+set block [ord::get_db_block]
+set bare_ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inward [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+    if {$inward && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend bare_ports [$net getName]
+      break
+    }
+  }
+}
+puts "[llength $bare_ports] ports meet logic with no buffer"
+
 set worst_setup [sta::worst_slack -max]
 set worst_hold [sta::worst_slack -min]
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
   + [sta::max_fanout_violation_count]}]
 
 # Repair only what fails, and reroute the nets that changed
-if {$worst_setup < 0 || $worst_hold < $ECO_HOLD_MARGIN || $limits > 0} {
+if {$worst_setup < $ECO_SETUP_MARGIN || $worst_hold < $ECO_HOLD_MARGIN || $limits > 0 || [llength $bare_ports] > 0} {
   remove_fillers
   global_route -start_incremental
+
+  # Buffer the bare ports and keep the buffers through the repairs below
+  foreach name $bare_ports {
+    set buffer [insert_buffer -buffer_cell $PORT_BUFFER -net [get_nets $name] \
+      -buffer_name port_buffer -net_name port_buffer_net]
+    set_dont_touch $buffer
+  }
   repair_design
-  repair_timing -setup
+  repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
   unset_dont_use [get_lib_cells */$HOLD_DELAY_CELLS]
   repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT
   set_dont_use [get_lib_cells */$HOLD_DELAY_CELLS]

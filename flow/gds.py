@@ -38,13 +38,17 @@ def main():
     top = layout.top_cell()
     print(f"gds: read {args.def_file}, top cell {top.name}")
 
-    # Empty the cells that the LEFs drew, then fill them from the layouts
+    # Empty the cells that the LEFs drew, then fill them from the layouts. A
+    # partition's GDS holds the kit's cells again, which then replace the
+    # copies already read rather than add their shapes twice.
     macros = macro_names(args.lef)
     for cell in layout.each_cell():
         if cell.name in macros:
             cell.clear()
+    merge = db.LoadLayoutOptions()
+    merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
     for gds in args.gds:
-        layout.read(gds)
+        layout.read(gds, merge)
         print(f"gds: merged {gds}")
 
     # Check that every placed cell has a layout

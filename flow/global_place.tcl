@@ -36,21 +36,6 @@ foreach net [$block getNets] {
 # Buffer the ports, so that outputs drive strongly and inputs load little
 buffer_ports
 
-# Keep the port buffers through later repair. Its buffer removal and rebuilt
-# logic otherwise take some of them away, and sign-off wants one at every port.
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net isSpecial]} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
-      $inst setDoNotTouch 1
-    }
-  }
-}
-
 global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
 
 save_stage 4_global_place

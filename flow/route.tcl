@@ -3,7 +3,8 @@
 source [file join $::env(FLOW_DIR) load.tcl]
 open_stage_corners 7_cts
 set_dont_use $DONT_USE_CELLS
-set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set clock_layers [expr {[info exists CLOCK_TRUNK_LAYERS] ? [list -clock $CLOCK_TRUNK_LAYERS] : {}}]
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER {*}$clock_layers
 
 set report_dir [file join $build_dir reports]
 set congestion_report [file join $report_dir route_congestion.rpt]

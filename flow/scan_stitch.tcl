@@ -265,7 +265,7 @@ foreach cluster [cluster_pins $loads $SCAN_FANOUT] {
 if {[llength $leaf_inputs] > $SCAN_FANOUT} {
   set number 0
   foreach cluster [cluster_pins $leaf_inputs $SCAN_FANOUT] {
-    buffer_cluster $cluster "scan_en_branch_$number" $scan_enable
+    buffer_cluster $cluster "scan_en_branch_$number" $scan_enable $SCAN_BRANCH_BUFFER
     incr number
   }
 }

@@ -3,10 +3,11 @@ Bank partition to GDS
 
 The bank (``amo_bank``) was taken from its placed database through the clock
 tree, routing, fill and the repair of the routed design to ``final.def`` and
-``final.gds``, with ``make pnr-amo_bank``. It reached GDS with no router
-violation, and sign-off passes slack and electrical at 3.7 ps of setup slack
-and 14.1 ps of hold slack. The netlist is that of the working tree on top of
-``b52885d``, whose bank RTL differs from the commit in assertions only.
+``final.gds``, with ``make pnr-amo_bank``. It reaches GDS with no router
+violation, and sign-off passes slack and electrical at 1.9 ps of setup slack
+and 11.9 ps of hold slack. The whole sign-off run passes 26 checks and fails
+``clocks`` on one port register. The netlist is synthesized from the bank RTL
+as committed, whose last change touched assertions only.
 
 Flow
 ----
@@ -35,17 +36,19 @@ database and a DEF.
      - filler cells of all three threshold voltages
    * - ``10_eco``
      - ``flow/eco.tcl``
-     - repair of what the extracted wires still fail, incremental route,
-       fill again
+     - buffers on ports that meet logic directly, repair of what the
+       extracted wires still fail, incremental route, fill again
    * - ``final``
      - ``flow/final.tcl``
      - ``final.def``, ``final.odb``, ``final.v``, router check and figures
 
-``flow/gds.py`` merges the DEF with the cells' GDS in KLayout. No layout of
-the fakeram macros exists on this machine, so they stay empty cells, which
-sign-off takes as black boxes. The pin shapes of the ports are copied from the
-pin datatype (251) to the drawn one (0). ``flow/abstract.tcl`` now writes the
-LEF and the slow, typical and fast timing views from ``final.odb``, with
+The global route stops the stage when any gcell edge is left short of free
+tracks, and detailed routing starts only when the worst setup slack is above
+-20 ps. ``flow/gds.py`` merges the DEF with the cells' GDS in KLayout. No
+layout of the fakeram macros exists on this machine, so they stay empty cells,
+which sign-off takes as black boxes. The pin shapes of the ports are copied
+from the pin datatype (251) to the drawn one (0). ``flow/abstract.tcl`` writes
+the LEF and the slow, typical and fast timing views from ``final.odb``, with
 extracted wires and propagated clocks, one corner a session.
 
 Runs
@@ -61,9 +64,11 @@ after the registers that feed them:
    407.3  clock network delay (propagated)     g_quarter[0].u_data.u_macro/clk
    -229.3 slack (VIOLATED)                     hold, fast corner
 
-Each memory now gets a buffer of its own (``BUFx8``) beside its clock pin, fed
-from the net that feeds the nearest leaf buffer, so that it is clocked about
-as late as the registers.
+Each memory now gets a buffer of its own (``BUFx8``), fed from the net that
+feeds the nearest leaf buffer, so that it is clocked about as late as the
+registers. The buffer stands beside that leaf buffer and drives the long wire
+to the memory itself. Placed beside the memory, it put four such wires on one
+net of the tree, which then clocked a quarter of the registers later.
 
 The tree builder then sized the clock gates to the DC kind (``ICGx8DC``), whose
 enable needs 92 ps of setup at SS against 48 ps for ``ICGx4``. The gate of the
@@ -71,8 +76,8 @@ input register is enabled by ``issue_valid``, which arrives 950 ps after the
 mean clock, and missed by 34 ps. The DC gates are now barred. Hold repair was
 also given the delay cells (``HB*xp67``), which the flow bars elsewhere, and a
 limit of 40% on added buffers, since about 700 issue inputs need some 45 ps of
-delay each (their minimum input delay is 0 at the mean clock arrival, and the
-input registers are clocked up to 45 ps after it).
+delay each. Their minimum input delay is 0 at the mean clock arrival, and the
+input registers are clocked up to 45 ps after it.
 
 The first complete pass left 17 slew violations on ``scan_en``. The port drove
 all 16 branch buffers of the scan enable tree, whose net is kept out of repair.
@@ -83,13 +88,40 @@ The next pass missed setup by 11.5 ps after extraction, on ``issue_line`` into
 ``memory_address``. Those registers were clocked 44 ps ahead of the reference
 register of the port budgets. ``flow/cts.tcl`` now delays the clock of a
 register that misses setup at its inputs and has at least 150 ps of slack at
-its output, with one ``BUFx2`` on its clock pin. Eight registers got one. Hold
-repair then padded the same input paths again, so the delay bought little at
-global route, and the repair of the routed design closed the rest.
+its output, with one ``BUFx2`` on its clock pin (nine registers). The same
+inputs need hold padding, which lands on gates shared with the long paths, so
+the bank keeps a hold margin of 10 ps where the partitions use 15. Flow and
+sign-off agreed on hold within 1 ps.
+
+Repair rebuilt the logic behind two scan input buffers, and in the ordering
+partition behind 142 record input buffers, which sign-off's ``port_buffers``
+item fails. Keeping the port buffers out of repair froze their size and kept
+them SLVT: the gate of the input register then missed by 55 ps at global
+route. The repair stage on the routed design now puts a buffer (``BUFx4``) on
+each port that meets logic directly.
+
+The east banks stand mirrored at the top, and a mirrored bank's pins on M3 and
+M5 cannot both land on the top's tracks, whatever the column's offset (1,378
+pins without access in a trial route of the top). The bank's vertical pins now
+use M5 alone.
+
+A whole sign-off run then failed ``equiv``:
+
+.. code-block:: text
+
+   fail macros: 4 of 599 macro inputs differ from the synthesised netlist:
+   g_quarter[3].u_data.u_macro/clk, g_quarter[2].u_data.u_macro/clk, ...
+
+With the M5 pins the nearest leaf buffer to the data memories lay behind a
+clock gate, so the memories took a gated clock. Only leaves that reach the
+clock port through buffers alone are now chosen. The last miss, 0.9 ps at
+sign-off on ``issue_line[2]`` into ``memory_address[6]``, went with a setup
+margin of 5 ps in the repair of the routed design, where the flow reads setup
+about 3 ps worse than sign-off.
 
 .. list-table:: Figures at the slow corner (setup) and the worse corner (hold), in ps
    :header-rows: 1
-   :widths: 28 12 12 12 12 12 12
+   :widths: 30 12 11 11 11 13 12
 
    * - Run
      - Stage
@@ -133,6 +165,34 @@ global route, and the repair of the routed design closed the rest.
      - 14.2
      - 0
      - 0
+   * - M5 pins alone
+     - ``final``
+     - -4.2
+     - -18.8
+     - 12.8
+     - 0
+     - 0
+   * - hold margin 10 ps
+     - ``final``
+     - 0.6
+     - 0
+     - 13.0
+     - 0
+     - 0
+   * - ungated SRAM clocks, buffer beside the leaf
+     - ``final``
+     - -0.0
+     - -0.0
+     - 12.4
+     - 0
+     - 0
+   * - setup margin 5 ps after routing
+     - ``final``
+     - 3.0
+     - 0
+     - 12.4
+     - 0
+     - 0
 
 "Short edges" counts the gcell edges that global routing leaves short of free
 tracks. Every run also exceeded the adjusted capacity (25% held back) on about
@@ -149,21 +209,21 @@ Result
    * - Figure
      - Value
    * - setup slack, flow (extracted, SS)
-     - 0.6 ps
+     - 3.0 ps
    * - hold slack, flow (extracted, FF)
-     - 14.2 ps
+     - 12.4 ps
    * - setup and hold slack, sign-off
-     - 3.7 ps and 14.1 ps
+     - 1.9 ps and 11.9 ps
    * - router violations
      - 0
    * - cells (no fill), SLVT share
-     - 24,026, 2.3%
+     - 24,027, 2.1%
    * - cell area, utilization
-     - 3,387 um2, 57.1%
+     - 3,395 um2, 57.2%
    * - hold buffers
-     - 3,255
+     - 3,377
    * - clock tree
-     - 280 buffers, latency 244 to 277 ps, 32.7 ps of skew
+     - 277 buffers, latency 256 to 285 ps, 28.8 ps of skew, 9 clock delays
 
 The routed picture is ``build/amo_bank/images/routed.png``.
 
@@ -172,17 +232,50 @@ Sign-off
 
 .. code-block:: text
 
-   PASS  electrical   13 of 13 items passed, 222 s
-   PASS  slack        36 of 36 items passed, 223 s
-   figures: period_ns=1.25 setup_slack_ns=0.003728 hold_slack_ns=0.01414
+   PASS  electrical   13 of 13 items passed, 240 s
+   PASS  slack        36 of 36 items passed, 242 s
+   figures: period_ns=1.25 setup_slack_ns=0.001927 hold_slack_ns=0.01185
+
+The whole run on this layout, with ``--record``, passed 26 checks, gatesim
+among them, and wrote the bank's row of ``runs/signoff.csv``. It failed one:
+
+.. code-block:: text
+
+   FAIL  clocks       7 of 10 items passed, 1680 s
+   fail port_skew/func/SS/core_clk: 0.077598 ns (at most 0.0625),
+        read_data[30]$_DFF_P_/CLK at 0.3202, mean 0.2426; 1 of 1513 port registers over
+
+The net from the root buffer of ``u_read_gate``'s branch to its leaves
+(``clknet_0__05919_``) is routed north to y = 81 um and back, around the
+crowded M6 east of the memories, so its westmost leaf buffer
+(``clkbuf_leaf_0__05919_``) starts 139 ps after its driver. The tree's estimate
+had all registers within 29 ps. The miss is at every corner (78, 73 and 68 ps
+at SS, TT and FF).
+
+A whole run on an earlier layout (bank 5 in the run table) passed 26 checks
+and failed two. ``record`` wanted a row in ``runs/signoff.csv`` from a run with
+``--record``. ``gatesim`` failed all 20 runs at the first clock edge, with the
+synthesized netlist as with the routed one:
+
+.. code-block:: text
+
+   [1000] %Error: amo_request.sv:383: Assertion failed in amo_slice_tb.dut.u_request
+
+The assertions were checked before reset had reached the registers in the
+bench's two-state starts. ``cad4eeb`` holds them until the first reset, and
+leaves the netlists as they were.
 
 Not checked
 -----------
 
+* The port skew above is not mended. The clock net of that branch has to be
+  routed ahead of the signal nets, or its far leaves given a driver of their
+  own, and the repair of the routed design should hold the port registers to
+  62.5 ps of the mean.
 * The gating check of ``u_input_gate`` (``issue_valid`` to the clock gate's
-  enable) is the worst path at every stage, within a few ps of zero. The gate
-  is clocked about 180 ps ahead of the registers behind it, against the 100 ps
-  that the budget of the issue bus allowed. A registered enable in the RTL
-  would remove the path.
+  enable) stays within a few ps of zero at every stage. The gate is clocked
+  about 180 ps ahead of the registers behind it, against the 100 ps that the
+  budget of the issue bus allowed. A registered enable in the RTL would remove
+  the path.
 * No layout of the fakeram macros exists, so DRC and LVS see them as black
   boxes.

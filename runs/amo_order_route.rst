@@ -5,9 +5,9 @@ The ordering partition (``amo_order``) was taken through the same stages as
 the bank (Bank partition to GDS, in this folder) with ``make pnr-amo_order``.
 In its planned outline of 86.976 x 190.080 um it could not be routed, so it
 is now 98.496 um wide, 11.52 um more, which the top's side margins give up.
-At that width it reached GDS with no router violation, 43.4 ps of setup slack
-and 14.7 ps of hold slack in the flow. The netlist is that of the first
-synthesis, on the working tree's ``amo_order.sv``.
+At that width it reaches GDS with no router violation, and sign-off passes
+slack and electrical at 52.4 ps of setup slack and 14.0 ps of hold slack. The
+netlist is synthesized from the RTL of ``cad4eeb``.
 
 Cause
 -----
@@ -90,6 +90,11 @@ adjusted capacity. The global route stops the stage when any edge is short.
      - 0
      - 2,736
      - 33.1
+   * - the same, final flow (``cad4eeb``)
+     - 0.25
+     - 0
+     - 2,650
+     - 11.0
 
 Turning every memory to a lane of its own took load off the shared channel
 but put the north memories' wires into the strips where the records enter,
@@ -140,24 +145,69 @@ Result
    * - Figure
      - Value
    * - setup slack, flow (extracted, SS)
-     - 43.4 ps
+     - 44.9 ps
    * - hold slack, flow (extracted, FF)
-     - 14.7 ps
+     - 14.2 ps
+   * - setup and hold slack, sign-off
+     - 52.4 ps and 14.0 ps
    * - router violations
      - 0
    * - cells (no fill), SLVT share
-     - 18,795, 0.6%
+     - 18,610, 0.2%
    * - cell area, utilization
-     - 1,859 um2, 51.0%
+     - 1,866 um2, 51.0%
    * - hold buffers
-     - 1,545
+     - 782
+   * - port buffers added after routing
+     - 575
    * - clock tree
-     - 102 buffers, latency 294 to 306 ps, 11.8 ps of skew
+     - 93 buffers, latency 309 to 323 ps, 13.4 ps of skew
 
 The repair of the routed design cleared 47 slew and 38 capacitance
 violations that extraction showed on long record wires. The worst setup path
 is a reissue register to its output port. The routed picture is
 ``build/amo_order/images/routed.png``.
+
+Sign-off first failed ``port_buffers``:
+
+.. code-block:: text
+
+   fail port_buffers: 142 ports meet logic with no buffer or pad between:
+   rec0_cmp[24], rec0_data[222], rec0_data[235], rec0_data[283] ...
+
+Repair at placement had rebuilt the record select into the port buffers. The
+repair stage on the routed design now puts a ``BUFx4`` on every port that
+meets logic directly. It counts inverters as logic, so it buffers about 575
+ports, and the slack stays as it was.
+
+Later runs took the bank's changes (Bank partition to GDS, in this folder).
+Then two scan enable leaf buffers read 332 ps of slew at sign-off, against a
+limit of 320 ps, behind a branch buffer of the scan enable tree, which repair
+leaves alone. The scan flops of this partition stand in strips around the
+memories, so its branch buffers are now ``BUFx8``.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 186 s
+   PASS  slack        36 of 36 items passed, 186 s
+   figures: period_ns=1.25 setup_slack_ns=0.052371 hold_slack_ns=0.014004
+
+A whole run on an earlier layout (order 5 in the run table) passed 26 checks
+and failed ``gatesim``. The ten runs on the synthesized netlist passed, and
+the ten on the routed netlist stopped at the first clock edge in the bank's
+RTL:
+
+.. code-block:: text
+
+   [1000] %Error: amo_bank_waiters.sv:130: Assertion failed in amo_slice_tb.dut.u_bank0.u_waiters
+
+Equivalence (``rtl`` and ``equiv``) passed on the routed netlist. The
+assertions were checked before reset had reached the registers in the bench's
+two-state starts, which ``cad4eeb`` has since changed. That run wrote the
+partition's row of ``runs/signoff.csv``.
 
 Not checked
 -----------

@@ -72,7 +72,47 @@ the utilization of the core. The inputs are the working tree on top of
      - 0
      - 0
      - 3,387 (57.1%)
-     - sign-off slack 3.7 and 14.1 ps
+     - sign-off slack 3.7 and 14.1 ps, whole run fails gatesim (RTL)
+   * - bank 6
+     - vertical pins on M5 alone, bare ports buffered after routing
+     - ``final``
+     - -4.2
+     - -18.8
+     - 12.8
+     - 0
+     - 0
+     - 3,429 (57.4%)
+     - hold padding on the issue inputs
+   * - bank 7
+     - hold margin 10 ps
+     - ``final``
+     - 0.6
+     - 0
+     - 13.0
+     - 0
+     - 0
+     - 3,403 (57.2%)
+     - sign-off slack 9.4 and 11.8 ps, whole run fails equiv (gated SRAM clocks)
+   * - bank 8
+     - SRAM clocks from ungated leaves, buffer beside the leaf
+     - ``final``
+     - -0.0
+     - -0.0
+     - 12.4
+     - 0
+     - 0
+     - 3,395 (57.2%)
+     - sign-off setup -0.9 ps
+   * - bank 9
+     - setup margin 5 ps after routing
+     - ``final``
+     - 3.0
+     - 0
+     - 12.4
+     - 0
+     - 0
+     - 3,395 (57.2%)
+     - sign-off slack 1.9 and 11.9 ps, whole run fails clocks (port skew 77.6 ps)
    * - order 1
      - as bank 4, outline 86.976 um
      - ``8_route``
@@ -112,4 +152,64 @@ the utilization of the core. The inputs are the working tree on top of
      - 0
      - 0
      - 1,859 (51.0%)
-     - routed
+     - sign-off fails ``port_buffers`` (142 ports)
+   * - order 5
+     - bare ports buffered after routing
+     - ``final``
+     - 43.4
+     - 0
+     - 14.7
+     - 0
+     - 0
+     - 1,918 (51.3%)
+     - sign-off slack 63.9 and 14.4 ps, whole run fails gatesim (RTL)
+   * - order 6
+     - as bank 9
+     - ``final``
+     - 42.5
+     - 0
+     - 14.6
+     - 0
+     - 0
+     - 1,910 (51.3%)
+     - scan enable slew 332 ps at sign-off
+   * - order 7
+     - ``cad4eeb``, scan enable branches ``BUFx8``
+     - ``final``
+     - 44.9
+     - 0
+     - 14.2
+     - 0
+     - 0
+     - 1,866 (51.0%)
+     - sign-off slack 52.4 and 14.0 ps
+   * - top 1
+     - ``adc2b09``, repeaters between the bank rows
+     - ``6_detail_place``
+     - 183.5
+     - 0
+     -
+     -
+     -
+     -
+     - ideal clocks
+   * - top 2
+     - clock trunks on M5 to M7
+     - ``8_route``
+     - 26.8
+     - 0
+     - 10.8
+     - 0
+     -
+     -
+     - no access to 1,378 mirrored bank pins
+   * - top 3
+     - bank views of bank 7, east column offset
+     - ``8_route``
+     - -282.7
+     - -22,252
+     - -3.0
+     - 0
+     -
+     - 3,759 (67.7%)
+     - issue bus along the south strip

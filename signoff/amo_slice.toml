@@ -60,13 +60,13 @@ sdc = ["constraints/amo_slice.shift.sdc"]
 
 [[macro]]
 name = "amo_bank"
-lef = "$blocks/amo_bank/abstract.lef"
+lef = "$blocks/amo_bank/amo_bank.lef"
 gds = "$blocks/amo_bank/final.gds"
 lib = { slow = "$blocks/amo_bank/abstract_slow.lib", typical = "$blocks/amo_bank/abstract_typical.lib", fast = "$blocks/amo_bank/abstract_fast.lib" }
 
 [[macro]]
 name = "amo_order"
-lef = "$blocks/amo_order/abstract.lef"
+lef = "$blocks/amo_order/amo_order.lef"
 gds = "$blocks/amo_order/final.gds"
 lib = { slow = "$blocks/amo_order/abstract_slow.lib", typical = "$blocks/amo_order/abstract_typical.lib", fast = "$blocks/amo_order/abstract_fast.lib" }
 

@@ -21,7 +21,16 @@ set PIN_SIDES {
   sweep_busy   bottom
 }
 set PIN_LAYERS_HORIZONTAL {M4 M6}
-set PIN_LAYERS_VERTICAL {M3 M5}
+# The east banks stand mirrored at the top, where a mirrored pin meets the
+# top's track only if the column is offset by twice the layer's track offset.
+# M3 and M5 want different offsets, so the vertical pins use M5 alone.
+set PIN_LAYERS_VERTICAL {M5}
+
+# timing repair
+# The issue inputs reach their registers over short and long paths that share
+# gates, so hold padding on them costs setup. Flow and sign-off agreed on hold
+# within 1 ps here, so the bank keeps a smaller hold margin.
+set HOLD_MARGIN 10
 
 # routing
 set MIN_ROUTING_LAYER M2

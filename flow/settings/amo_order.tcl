@@ -35,4 +35,7 @@ set MAX_ROUTING_LAYER M6
 set POWER_PIN_LAYER M6
 
 # scan
+# The scan flops stand in strips around the memories, so the branches of the
+# scan enable tree drive long wires, which a BUFx4 left at 332 ps of slew.
+set SCAN_BRANCH_BUFFER BUFx8_ASAP7_75t_R
 set SCAN_CHAINS {core_clk {0 1 2 3}}

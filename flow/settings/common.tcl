@@ -45,6 +45,7 @@ set PLACE_DENSITY 0.62
 set SCAN_FLOP_MAP {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set SYNC_FIRST_STAGE {*_sync.stage1*}
 set SCAN_BUFFER BUFx4_ASAP7_75t_R
+set SCAN_BRANCH_BUFFER BUFx4_ASAP7_75t_R
 set SCAN_ROOT_BUFFER BUFx12_ASAP7_75t_R
 set SCAN_FANOUT 24
 
@@ -72,7 +73,11 @@ set SETUP_MARGIN 10
 set HOLD_MARGIN 15
 set HOLD_DELAY_CELLS HB*xp67_ASAP7_75t_R
 set HOLD_BUFFER_PERCENT 40
+# Extracted wires in the flow read setup about 3 ps worse than sign-off does,
+# and hold alike, so the repair of the routed design keeps 5 ps of each.
+set ECO_SETUP_MARGIN 5
 set ECO_HOLD_MARGIN 5
+set PORT_BUFFER BUFx4_ASAP7_75t_R
 
 # routing
 set ROUTE_FANOUT_LIMIT 1000
