@@ -120,8 +120,8 @@ $(addprefix early-,$(LEVELS)): early-%: $$(EARLY_$$*)
 
 # Lock, design and testbench checks of the sign-off command
 .PHONY: $(addprefix signoff-bench-,$(LEVELS))
-# Mutants joined once the testbench passed; coverage joins at RTL freeze.
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+# Mutants joined once the testbench passed, and coverage once it reached 90%.
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 $(addprefix signoff-bench-,$(LEVELS)): signoff-bench-%:
 	signoff run signoff/$*.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/$*.ci

@@ -38,13 +38,14 @@ if [ ${#missing_views[@]} -gt 0 ]; then
 fi
 
 # Steps in order of priority, the bank's chain first
-# The testbench and mutant runs get three cores each. More do not shorten the
-# build of the testbench, and the mutants take most of CI's time.
+# The function checks of the partitions get three cores each and the top's
+# five, because its mutants are drawn over every module and take most of CI's
+# time. More cores do not shorten the build of the testbench.
 step synth-amo_bank 4 "" "$make synth-amo_bank"
 step check-stage 4 "synth-amo_bank" "$make check-stage-amo_bank PNR_THREADS=4"
 step bench-amo_bank 3 "" "$make signoff-bench-amo_bank SIGNOFF_CORES=3"
 step bench-amo_order 3 "" "$make signoff-bench-amo_order SIGNOFF_CORES=3"
-step bench-amo_slice 3 "" "$make signoff-bench-amo_slice SIGNOFF_CORES=3"
+step bench-amo_slice 5 "" "$make signoff-bench-amo_slice SIGNOFF_CORES=5"
 step synth-amo_order 4 "" "$make synth-amo_order"
 step synth-amo_slice 4 "" "$make synth-amo_slice"
 step early-amo_bank 4 "check-stage" \
