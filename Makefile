@@ -143,6 +143,21 @@ sim bench:
 ci:
 	@bash scripts/ci.sh
 
+# Layout pictures for the documents
+# doc/images holds small copies of the layout flow's pictures, made here.
+PICTURE_WIDTH ?= 640
+PICTURE_STAGE_amo_bank  ?= routed
+PICTURE_STAGE_amo_order ?= routed
+PICTURE_STAGE_amo_slice ?= placed
+
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),doc/images/$(level).png)
+
+doc/images/%.png: build/%/images/$$(PICTURE_STAGE_$$*).png
+	@mkdir -p $(@D)
+	convert $< -resize $(PICTURE_WIDTH)x $@
+
+
 # Print a variable, as in make print-TOOL_COMMANDS
 print-%:
 	@echo $($*)

@@ -219,3 +219,29 @@ and its outcome, and "planned" stands where nothing has run yet.
        crossing check
      - Passes, and every run reads ``ID`` in the first cycle after
        ``hresetn``. The crossing check is planned.
+   * - DR-20
+     - An operation on the line of the bank's previous operation, issued two or
+       more cycles after it, reads the SRAM. The previous result is still only
+       in the line register, because a dirty line is written back only when the
+       line changes, so the second operation reads a stale line.
+     - serious
+     - An operation takes the line register whenever the bank's previous
+       operation was on the same line, however long ago, and only a change of
+       line reads the SRAM. Found by the pipeline model before the bank RTL.
+     - pipeline model (the rule that forwards only in the next cycle fails
+       within 2,000 states); testbench run ``directed`` (gaps of 1 to 10
+       cycles in every bank)
+     - The pipeline model and ``directed`` pass.
+   * - DR-21
+     - At the first placement of the top, the reissue valid from the ordering
+       partition drove the spacing check and a 677-bit select tree in the same
+       cycle as the issue bus crossed the slice, 131 ps over the period.
+     - serious
+     - The ordering partition announces each reissue a cycle early from its
+       record register, so every select and issue valid of ``u_request`` comes
+       from a register. Port cycles are unchanged, and one hold register
+       replaces the two-entry reissue queue, since a held reissue always issues
+       at the next edge.
+     - top placement; testbench (all runs, same figures); pipeline model and a
+       proof of the request unit that the hold is never kept a second cycle
+     - Top placement at +183.5 ps. All runs pass with latency 7 and wake 6.
