@@ -155,7 +155,7 @@ pictures: $(foreach level,$(LEVELS),doc/images/$(level).png)
 
 doc/images/%.png: build/%/images/$$(PICTURE_STAGE_$$*).png
 	@mkdir -p $(@D)
-	convert $< -resize $(PICTURE_WIDTH)x $@
+	convert $< -resize $(PICTURE_WIDTH)x -strip -colors 128 $@
 
 
 # Print a variable, as in make print-TOOL_COMMANDS
