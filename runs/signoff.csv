@@ -19,15 +19,15 @@ amo_order,bench_latency_cycles,7
 amo_order,bench_retired_per_kcycle,1000
 amo_order,bench_sameline_per_kcycle,1000
 amo_order,bench_wake_cycles,6
-amo_order,cell_area_um2,1796.53
+amo_order,cell_area_um2,1744.7
 amo_order,core_area_um2,18103.5
 amo_order,die_area_um2,18722.1
 amo_order,excepted_endpoints,0
 amo_order,exceptions,2
-amo_order,hold_slack_ns,0.014436
+amo_order,hold_slack_ns,0.014004
 amo_order,period_ns,1.25
-amo_order,power_mw,33.3959
-amo_order,setup_slack_ns,0.063941
+amo_order,power_mw,33.3041
+amo_order,setup_slack_ns,0.052371
 amo_order,synth_cells,7137
 amo_order,timed_endpoints,11570
-amo_order,wire_length_um,503947
+amo_order,wire_length_um,503822
