@@ -37,6 +37,7 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER \
   -max_skew $CTS_MAX_SKEW -max_slew $CTS_MAX_SLEW \
   -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
+  {*}[expr {[info exists CTS_APPLY_NDR] ? [list -apply_ndr $CTS_APPLY_NDR] : {}}] \
   {*}[expr {[llength $CLOCK_TREE_NETS] > 0 ? [list -clk_nets $CLOCK_TREE_NETS] : {}}]
 
 # Find the leaf buffers of the register tree: tree buffers that drive flops

@@ -4,10 +4,11 @@ Bank partition to GDS
 The bank (``amo_bank``) was taken from its placed database through the clock
 tree, routing, fill and the repair of the routed design to ``final.def`` and
 ``final.gds``, with ``make pnr-amo_bank``. It reaches GDS with no router
-violation, and sign-off passes slack and electrical at 1.9 ps of setup slack
-and 11.9 ps of hold slack. The whole sign-off run passes 26 checks and fails
-``clocks`` on one port register. The netlist is synthesized from the bank RTL
-as committed, whose last change touched assertions only.
+violation, and sign-off passes slack, electrical and clocks at 10.8 ps of
+setup slack and 11.3 ps of hold slack, with every port register clocked within
+34 ps of the mean. The whole sign-off run passes every check that applies. The
+netlist is synthesized from the bank RTL as committed, whose last change
+touched assertions only.
 
 Flow
 ----
@@ -24,9 +25,10 @@ database and a DEF.
      - Work
    * - ``7_cts``
      - ``flow/cts.tcl``
-     - clock tree with clock wires estimated on M5, SRAM clock pins hung on
-       the register tree, delays on early port registers, repair of setup
-       and of hold at the slow and the fast corner, legalization
+     - clock tree with clock wires estimated on M5 and the non-default rule
+       on every clock net above the leaves, SRAM clock pins hung on the
+       register tree, delays on early port registers, repair of setup and of
+       hold at the slow and the fast corner, legalization
    * - ``8_route``
      - ``flow/route.tcl``
      - global route, repair with routed wires, detailed route on eight
@@ -119,6 +121,55 @@ sign-off on ``issue_line[2]`` into ``memory_address[6]``, went with a setup
 margin of 5 ps in the repair of the routed design, where the flow reads setup
 about 3 ps worse than sign-off.
 
+The whole run on that layout failed ``clocks`` on one port register, at every
+corner (78, 73 and 68 ps at SS, TT and FF):
+
+.. code-block:: text
+
+   fail port_skew/func/SS/core_clk: 0.077598 ns (at most 0.0625),
+        read_data[30]$_DFF_P_/CLK at 0.3202, mean 0.2426; 1 of 1513 port registers over
+
+The register hangs on the westmost leaf of the branch below ``u_read_gate``.
+The root buffer of that branch stands east of the fourth data memory and 8 of
+its 26 leaf buffers stand west of it, so its net (``clknet_0__05919_``) has to
+cross the memory, which blocks M1 to M4. The first global route took the net
+under the memory on M4. The congestion reroutes that follow the repair with
+routed wires then moved it up M5 and across on M6 at y = 81 um, about 140 um
+out of the way of the far leaves, and the leaf buffer
+``clkbuf_leaf_0__05919_`` switched 139 ps after its driver with sign-off's
+wires. The tree builder had given its non-default rule (double spacing on M5
+and M6) to the upper half of the tree only, and this net, one level below the
+gate, had none.
+
+Every clock net above the leaves of the bank now gets the rule
+(``CTS_APPLY_NDR``, which sets ``-apply_ndr full``), 32 nets where there were
+13. The branch keeps its way under the memory through the reroutes, and the
+leaf buffer switches 70 ps after its driver. A trial that routed the clock
+nets ahead of the signal nets, global and detailed, with the same rule,
+reached the same skew in the flow but left the gate of ``u_input_gate`` 23 ps
+short at global route, past the stop at -20 ps, and 1.7 ps of setup slack in
+the flow at the end.
+
+.. list-table:: Figures with sign-off's wires, before and after the rule
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Bank 9
+     - Bank 10
+   * - farthest port register from the mean, SS, TT, FF (ps)
+     - 77.6, 73.4, 67.6
+     - 33.9, 23.1, 16.6
+   * - clock skew (ps)
+     - 114.7
+     - 66.1
+   * - ``clkbuf_leaf_0__05919_`` with its input wire, SS (ps)
+     - 138.7
+     - 70.2
+   * - setup and hold slack (ps)
+     - 1.9 and 11.9
+     - 10.8 and 11.3
+
 .. list-table:: Figures at the slow corner (setup) and the worse corner (hold), in ps
    :header-rows: 1
    :widths: 30 12 11 11 11 13 12
@@ -193,6 +244,13 @@ about 3 ps worse than sign-off.
      - 12.4
      - 0
      - 0
+   * - rule on every clock net above the leaves
+     - ``final``
+     - 3.6
+     - 0
+     - 11.7
+     - 0
+     - 0
 
 "Short edges" counts the gcell edges that global routing leaves short of free
 tracks. Every run also exceeded the adjusted capacity (25% held back) on about
@@ -209,21 +267,24 @@ Result
    * - Figure
      - Value
    * - setup slack, flow (extracted, SS)
-     - 3.0 ps
+     - 3.6 ps
    * - hold slack, flow (extracted, FF)
-     - 12.4 ps
+     - 11.7 ps
    * - setup and hold slack, sign-off
-     - 1.9 ps and 11.9 ps
+     - 10.8 ps and 11.3 ps
+   * - farthest port register from the mean clock, sign-off (SS)
+     - 33.9 ps
    * - router violations
      - 0
    * - cells (no fill), SLVT share
-     - 24,027, 2.1%
+     - 23,806, 1.6%
    * - cell area, utilization
-     - 3,395 um2, 57.2%
+     - 3,370 um2, 57.0%
    * - hold buffers
-     - 3,377
+     - 3,234
    * - clock tree
-     - 277 buffers, latency 256 to 285 ps, 28.8 ps of skew, 9 clock delays
+     - 277 buffers, latency 256 to 285 ps, 28.8 ps of skew, 9 clock delays,
+       32 nets with the non-default rule
 
 The routed picture is ``build/amo_bank/images/routed.png``.
 
@@ -232,25 +293,22 @@ Sign-off
 
 .. code-block:: text
 
-   PASS  electrical   13 of 13 items passed, 240 s
-   PASS  slack        36 of 36 items passed, 242 s
-   figures: period_ns=1.25 setup_slack_ns=0.001927 hold_slack_ns=0.01185
+   PASS  electrical   13 of 13 items passed, 252 s
+   PASS  slack        36 of 36 items passed, 253 s
+   PASS  clocks       10 of 10 items passed, 818 s
+   figures: period_ns=1.25 setup_slack_ns=0.010757 hold_slack_ns=0.0113
 
-The whole run on this layout, with ``--record``, passed 26 checks, gatesim
-among them, and wrote the bank's row of ``runs/signoff.csv``. It failed one:
+The whole run on this layout, with ``--record``, passed all 27 checks that
+apply and wrote the bank's row of ``runs/signoff.csv``:
 
 .. code-block:: text
 
-   FAIL  clocks       7 of 10 items passed, 1680 s
-   fail port_skew/func/SS/core_clk: 0.077598 ns (at most 0.0625),
-        read_data[30]$_DFF_P_/CLK at 0.3202, mean 0.2426; 1 of 1513 port registers over
+   PASS  clocks       10 of 10 items passed, 2080 s
+   PASS  gatesim      20 of 20 items passed, 2092 s
+   SIGNOFF PASS amo_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-The net from the root buffer of ``u_read_gate``'s branch to its leaves
-(``clknet_0__05919_``) is routed north to y = 81 um and back, around the
-crowded M6 east of the memories, so its westmost leaf buffer
-(``clkbuf_leaf_0__05919_``) starts 139 ps after its driver. The tree's estimate
-had all registers within 29 ps. The miss is at every corner (78, 73 and 68 ps
-at SS, TT and FF).
+The farthest port register is now ``memory_address[6]``, 33.9 ps after the
+mean at SS, against 62.5 ps allowed.
 
 A whole run on an earlier layout (bank 5 in the run table) passed 26 checks
 and failed two. ``record`` wanted a row in ``runs/signoff.csv`` from a run with
@@ -268,10 +326,6 @@ leaves the netlists as they were.
 Not checked
 -----------
 
-* The port skew above is not mended. The clock net of that branch has to be
-  routed ahead of the signal nets, or its far leaves given a driver of their
-  own, and the repair of the routed design should hold the port registers to
-  62.5 ps of the mean.
 * The gating check of ``u_input_gate`` (``issue_valid`` to the clock gate's
   enable) stays within a few ps of zero at every stage. The gate is clocked
   about 180 ps ahead of the registers behind it, against the 100 ps that the

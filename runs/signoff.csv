@@ -3,18 +3,18 @@ amo_bank,bench_latency_cycles,7
 amo_bank,bench_retired_per_kcycle,1000
 amo_bank,bench_sameline_per_kcycle,1000
 amo_bank,bench_wake_cycles,6
-amo_bank,cell_area_um2,3324.47
+amo_bank,cell_area_um2,3299.45
 amo_bank,core_area_um2,14741.5
 amo_bank,die_area_um2,17021.8
 amo_bank,excepted_endpoints,0
 amo_bank,exceptions,2
-amo_bank,hold_slack_ns,0.01185
+amo_bank,hold_slack_ns,0.0113
 amo_bank,period_ns,1.25
-amo_bank,power_mw,26.68
-amo_bank,setup_slack_ns,0.001927
+amo_bank,power_mw,26.6875
+amo_bank,setup_slack_ns,0.010757
 amo_bank,synth_cells,15396
 amo_bank,timed_endpoints,24066
-amo_bank,wire_length_um,289913
+amo_bank,wire_length_um,289328
 amo_order,bench_latency_cycles,7
 amo_order,bench_retired_per_kcycle,1000
 amo_order,bench_sameline_per_kcycle,1000

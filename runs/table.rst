@@ -113,6 +113,16 @@ the utilization of the core. The inputs are the working tree on top of
      - 0
      - 3,395 (57.2%)
      - sign-off slack 1.9 and 11.9 ps, whole run fails clocks (port skew 77.6 ps)
+   * - bank 10
+     - non-default rule on every clock net above the leaves
+     - ``final``
+     - 3.6
+     - 0
+     - 11.7
+     - 0
+     - 0
+     - 3,370 (57.0%)
+     - sign-off slack 10.8 and 11.3 ps, port skew 33.9 ps, whole run passes
    * - order 1
      - as bank 4, outline 86.976 um
      - ``8_route``
@@ -213,3 +223,53 @@ the utilization of the core. The inputs are the working tree on top of
      -
      - 3,759 (67.7%)
      - issue bus along the south strip
+   * - top 4
+     - issue multiplexer alone in a 48 um band under ``u_order``
+     - ``8_route``
+     - -76.8
+     - -834
+     - -32.1
+     - cut
+     -
+     -
+     - 4,300 nets across 3,351 tracks at the band's edge
+   * - top 5
+     - hold registers, their load logic and the select copies with it, under the reissue pins
+     - ``8_route``
+     - -34.6
+     - -753
+     - -181.3
+     - 0
+     -
+     -
+     - strip clocked up to 247 ps after the north band
+   * - top 6
+     - own clock trunk, taps and partitions evened out
+     - ``final``
+     - -48.2
+     - -215
+     - -20.6
+     - 0
+     - 1,071
+     - 5,147 (68.7%)
+     - repair of the routed top rebuffered 799 nets
+   * - top 7
+     - as top 6, repair of the routed top for setup and hold alone
+     - ``final``
+     - 57.3
+     - 0
+     - -19.6
+     - 0
+     - 60
+     - 5,083 (68.7%)
+     - sign-off slack passes, electrical fails on scan enable slew and 566 port buffers
+   * - top 8
+     - as top 7, ports that partition pins drive buffered
+     - ``10_eco``
+     -
+     -
+     -
+     - 0
+     - cut
+     -
+     - detailed route rose from 185 to 296 violations

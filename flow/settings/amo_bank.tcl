@@ -26,6 +26,14 @@ set PIN_LAYERS_HORIZONTAL {M4 M6}
 # M3 and M5 want different offsets, so the vertical pins use M5 alone.
 set PIN_LAYERS_VERTICAL {M5}
 
+# clock tree
+# Every clock net above the leaves gets the tree's wide-spaced rule. Without
+# it the congestion reroutes after repair moved the net below the read gate's
+# root buffer from its way under the fourth data memory to M6 near the top
+# edge, about 140 um farther, and its far registers were clocked 78 ps after
+# the mean.
+set CTS_APPLY_NDR full
+
 # timing repair
 # The issue inputs reach their registers over short and long paths that share
 # gates, so hold padding on them costs setup. Flow and sign-off agreed on hold
