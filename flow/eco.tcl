@@ -42,13 +42,18 @@ if {$worst_setup < $ECO_SETUP_MARGIN || $worst_hold < $ECO_HOLD_MARGIN || $limit
   remove_fillers
   global_route -start_incremental
 
-  # Buffer the bare ports and keep the buffers through the repairs below
+  # Buffer the bare ports and keep the buffers through the repairs below.
+  # Sign-off wants a buffer at a port that a partition's pin drives too, so
+  # the wire between them, kept as drawn so far, is freed first.
   foreach name $bare_ports {
+    [$block findNet $name] setDoNotTouch 0
     set buffer [insert_buffer -buffer_cell $PORT_BUFFER -net [get_nets $name] \
       -buffer_name port_buffer -net_name port_buffer_net]
     set_dont_touch $buffer
   }
-  repair_design
+  if {![info exists ECO_REPAIR_DESIGN] || $ECO_REPAIR_DESIGN} {
+    repair_design
+  }
   repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
   unset_dont_use [get_lib_cells */$HOLD_DELAY_CELLS]
   repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT

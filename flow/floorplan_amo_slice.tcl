@@ -17,7 +17,7 @@ if {$order eq "NULL" || [[$order getMaster] getName] ne "amo_order"} {
 # banks 2 and 3 east, mirrored so that every result edge faces it
 set west $SIDE_MARGIN
 set middle [expr {$west + $BANK_WIDTH + $CHANNEL}]
-set east [expr {$middle + $ORDER_WIDTH + $CHANNEL}]
+set east [expr {$middle + $ORDER_WIDTH + $CHANNEL + $MIRROR_OFFSET}]
 set south $SOUTH_STRIP
 set north [expr {$south + $BANK_HEIGHT + $CHANNEL}]
 place_instance [lindex $banks 0] $west $north R0
@@ -29,8 +29,8 @@ foreach inst [concat $banks $order] {
   $inst setPlacementStatus LOCKED
 }
 
-# Keep the channels and side margins free of cells. The boxes reach over
-# the row ends that the halo leaves beside the partitions, so that those
+# Keep the column channels and side margins free of cells. The boxes reach
+# over the row ends that the halo leaves beside the partitions, so that those
 # rows go too.
 set top [expr {$south + $ORDER_HEIGHT}]
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
@@ -40,11 +40,19 @@ set channels [list \
   [list 0 $low $west $high] \
   [list [expr {$east + $BANK_WIDTH}] $low $DIE_WIDTH $high] \
   [list [expr {$west + $BANK_WIDTH}] $low $middle $high] \
-  [list [expr {$middle + $ORDER_WIDTH}] $low $east $high] \
-  [list 0 [expr {$south + $BANK_HEIGHT}] $middle $north] \
-  [list [expr {$middle + $ORDER_WIDTH}] [expr {$south + $BANK_HEIGHT}] $DIE_WIDTH $north]]
+  [list [expr {$middle + $ORDER_WIDTH}] $low $east $high]]
 foreach box $channels {
   create_blockage -region $box
+}
+
+# Keep placement out of the channels between the bank rows, but let repair
+# put repeaters there. The issue bus to a north bank ends there after a long
+# leg over the south bank, which missed by over 100 ps unbuffered.
+set row_channels [list \
+  [list $west [expr {$south + $BANK_HEIGHT}] [expr {$west + $BANK_WIDTH}] $north] \
+  [list $east [expr {$south + $BANK_HEIGHT}] [expr {$east + $BANK_WIDTH}] $north]]
+foreach box $row_channels {
+  create_blockage -region $box -soft
 }
 
 # Place the ring ports across the north band, bit for bit level

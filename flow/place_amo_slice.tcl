@@ -127,3 +127,97 @@ foreach stage [list $first_stage $second_stage] fraction $RING_FRACTIONS {
   }
   puts "placed [llength $stage] ring registers at [expr {$x / double($dbu)}] um"
 }
+
+# Place the issue multiplexer under the reissue pins
+# Each issue bit reaches the west and the east banks at pins mirrored about the
+# die's middle, so its multiplexer can stand anywhere between the columns at no
+# cost in wire, and under the ordering partition's reissue pins it costs
+# nothing on the way in either. Left free, the placer drew it west towards the
+# request ports, and the bus to the east banks doubled back along the south
+# strip. The hold register and its load logic, which also read the reissue
+# pins, and the select copies go with it. The region keeps other cells out, so
+# anything that talks to the multiplexer across its edge costs strip tracks.
+proc is_register {inst} {
+  return [expr {[$inst findITerm CLK] ne "NULL"}]
+}
+
+proc input_drivers {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        lappend found [$pin getInst]
+      }
+    }
+  }
+  return $found
+}
+
+set order [$block findInst u_order]
+set issue_mux {}
+foreach index {0 1 2 3} {
+  foreach iterm [[$block findInst u_bank$index] getITerms] {
+    set net [$iterm getNet]
+    if {![string match issue_* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+      continue
+    }
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      if {[$pin isOutputSignal] && ![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
+          && ![is_register $inst]} {
+        dict set issue_mux [$inst getName] $inst
+      }
+    }
+  }
+}
+set members $issue_mux
+set holds 0
+set selects 0
+foreach inst [dict values $issue_mux] {
+  foreach driver [input_drivers $inst] {
+    set register $driver
+    if {[regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      set register [lindex [input_drivers $driver] 0]
+    }
+    if {$register eq "" || [dict exists $members [$register getName]]} {
+      continue
+    }
+    if {[regexp {^u_request\.pick_} [$register getName]]} {
+      incr selects
+    } elseif {[regexp {^u_request\.hold\\?\[} [$register getName]]} {
+      incr holds
+      foreach cell [input_drivers $register] {
+        if {![is_register $cell] && [$cell getName] ne "u_order"} {
+          dict set members [$cell getName] $cell
+        }
+      }
+    } else {
+      continue
+    }
+    dict set members [$register getName] $register
+    dict set members [$driver getName] $driver
+  }
+}
+
+set reissue_x {}
+foreach iterm [$order getITerms] {
+  if {[string match reissue_* [[$iterm getMTerm] getName]]} {
+    lassign [$iterm getAvgXY] ok x y
+    lappend reissue_x $x
+  }
+}
+set margin [expr {round($ISSUE_MUX_MARGIN * $dbu)}]
+set left [expr {[tcl::mathfunc::min {*}$reissue_x] - $margin}]
+set right [expr {[tcl::mathfunc::max {*}$reissue_x] + $margin}]
+set strip_top [expr {[[$order getBBox] yMin] - round($MACRO_HALO * $dbu)}]
+set region [odb::dbRegion_create $block issue_mux]
+odb::dbBox_create $region $left [[$block getCoreArea] yMin] $right $strip_top
+foreach inst [dict values $members] {
+  $region addInst $inst
+}
+puts [format "kept %d multiplexer cells, %d hold registers, %d select registers and their load logic (%d cells) in x = %.1f to %.1f um" \
+  [dict size $issue_mux] $holds $selects [dict size $members] [expr {$left / double($dbu)}] [expr {$right / double($dbu)}]]

@@ -12,6 +12,9 @@ set SOUTH_STRIP [expr {$DIE_HEIGHT - $ORDER_HEIGHT - $NORTH_BAND}]
 set DIE_WIDTH [expr {2 * $DIE_HEIGHT}]
 set SIDE_MARGIN [snap_down [expr {($DIE_WIDTH - 2 * $BANK_WIDTH - $ORDER_WIDTH - 2 * $CHANNEL) / 2}] $GRID_X]
 set UTILIZATION_RANGE {0 100}
+# The mirrored east column stands twice the M5 track offset (0.012 um) off
+# the grid, so that the banks' M5 pins land on the top's M5 tracks.
+set MIRROR_OFFSET 0.024
 set MACRO_HALO 2.16
 
 # pins
@@ -35,10 +38,30 @@ set RING_FRACTIONS {0.333 0.667}
 # The top's cells are few and sit in the band and the strip. A low target
 # spreads u_request along the strip instead of heaping it under u_order.
 set PLACE_DENSITY 0.40
+# The issue multiplexer of u_request stands under the ordering partition's
+# reissue pins, in a band this much wider on each side (place_amo_slice.tcl).
+set ISSUE_MUX_MARGIN 4
+
+# clock tree
+set CLOCK_TAP_BUFFER BUFx16f_ASAP7_75t_R
+# A partition whose registers are clocked further than the tolerance from
+# the top's gets a leaf buffer beside its clock pin, and delay cells while it
+# is early (cts_amo_slice.tcl).
+set PARTITION_CLOCK_BUFFER BUFx12_ASAP7_75t_R
+set PARTITION_CLOCK_TOLERANCE 20
+set PARTITION_CLOCK_ROUNDS 4
 
 # routing
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7
+# Clock trunks cross the partitions, so they are kept to the upper layers.
+# On the layers below they doubled the tree's latency at global route.
+set CLOCK_TRUNK_LAYERS M5-M7
+# On the extracted top, repair_design rebuffered 799 nets for slew and length,
+# mostly at the edge of the issue multiplexer's region, and the reroute left
+# 1,073 violations there. The repair of the routed top mends setup and hold
+# alone.
+set ECO_REPAIR_DESIGN 0
 set POWER_PIN_LAYER M9
 
 # scan
