@@ -8,6 +8,7 @@ SYNTH_RUN      = $(SYNTH) $(SYNTH_SCRIPT) -threads $(SYNTH_THREADS) -platform $(
 
 # Place and route
 PNR           := laypnr -no_init -no_splash -exit
+PNR_HOOKS     := tools/pnr_hooks.tcl
 
 # Simulation
 SIM           := poppy sim
