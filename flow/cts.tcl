@@ -1,6 +1,7 @@
 # Clock tree and timing repair
 
 source [file join $::env(FLOW_DIR) load.tcl]
+source [file join $::env(FLOW_DIR) hold_repair.tcl]
 open_stage_corners 6_detail_place 0
 set_dont_use $DONT_USE_CELLS
 set clock_layers [expr {[info exists CLOCK_TRUNK_LAYERS] ? [list -clock $CLOCK_TRUNK_LAYERS] : {}}]
@@ -180,10 +181,8 @@ report_stage 7_cts_delayed
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN
 
-# Free the delay cells for hold repair alone
-unset_dont_use [get_lib_cells */$HOLD_DELAY_CELLS]
-repair_timing -hold -hold_margin $HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT
-set_dont_use [get_lib_cells */$HOLD_DELAY_CELLS]
+# Hold repair with the delay cells freed and the port buffers held
+repair_hold_keeping_ports $HOLD_MARGIN
 detailed_placement
 global_connect
 check_placement -verbose

@@ -1,6 +1,11 @@
 # Repair of the last violations on the routed design
 
 source [file join $::env(FLOW_DIR) load.tcl]
+source [file join $::env(FLOW_DIR) hold_repair.tcl]
+# The tool's hooks, where the make include names them
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
 open_stage_corners 9_fill
 set_dont_use $DONT_USE_CELLS
 set clock_layers [expr {[info exists CLOCK_TRUNK_LAYERS] ? [list -clock $CLOCK_TRUNK_LAYERS] : {}}]
@@ -55,13 +60,20 @@ if {$worst_setup < $ECO_SETUP_MARGIN || $worst_hold < $ECO_HOLD_MARGIN || $limit
     repair_design
   }
   repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
-  unset_dont_use [get_lib_cells */$HOLD_DELAY_CELLS]
-  repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT
-  set_dont_use [get_lib_cells */$HOLD_DELAY_CELLS]
+  repair_hold_keeping_ports $ECO_HOLD_MARGIN
   detailed_placement
   global_route -end_incremental
   detailed_route -droute_end_iter $ROUTE_END_ITERATION \
     -output_drc [file join $report_dir eco_drc.rpt] -verbose 1
+  # Where the router gave up on a few crowded places, mend its markers
+  set drc_report [file join $report_dir eco_drc.rpt]
+  set stream [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  if {$markers > 0 && [llength [info procs mend_route_markers]]} {
+    puts "detailed route left $markers violations, mending them"
+    mend_route_markers $drc_report
+  }
   filler_placement $FILL_CELLS
   global_connect
   check_placement -verbose

@@ -1,6 +1,7 @@
 # Global and detailed route
 
 source [file join $::env(FLOW_DIR) load.tcl]
+source [file join $::env(FLOW_DIR) hold_repair.tcl]
 open_stage_corners 7_cts
 set_dont_use $DONT_USE_CELLS
 set clock_layers [expr {[info exists CLOCK_TRUNK_LAYERS] ? [list -clock $CLOCK_TRUNK_LAYERS] : {}}]
@@ -28,9 +29,7 @@ detailed_placement
 global_route -end_incremental
 
 repair_timing -setup -setup_margin $SETUP_MARGIN
-unset_dont_use [get_lib_cells */$HOLD_DELAY_CELLS]
-repair_timing -hold -hold_margin $HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT
-set_dont_use [get_lib_cells */$HOLD_DELAY_CELLS]
+repair_hold_keeping_ports $HOLD_MARGIN
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

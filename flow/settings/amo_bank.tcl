@@ -41,6 +41,12 @@ set CTS_APPLY_NDR full
 set HOLD_MARGIN 10
 
 # routing
+# The enable of u_input_gate's clock gate comes from issue_valid through the
+# port buffer alone, and the gate is clocked about 200 ps ahead of the
+# registers below it. It reads 18 to 23 ps short at global route and gained
+# 22 ps from there to the extracted layout of bank 10 (+3.6 ps in the flow,
+# +10.8 ps at sign-off), so the bank routes from -30 ps on.
+set ROUTE_START_SLACK -30
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M6
 set POWER_PIN_LAYER M6
