@@ -221,3 +221,50 @@ foreach inst [dict values $members] {
 }
 puts [format "kept %d multiplexer cells, %d hold registers, %d select registers and their load logic (%d cells) in x = %.1f to %.1f um" \
   [dict size $issue_mux] $holds $selects [dict size $members] [expr {$left / double($dbu)}] [expr {$right / double($dbu)}]]
+
+# Buffer each port that a partition's pin meets with no cell between: the
+# rsp_* outputs of u_order, and the partitions' scan ports. Sign-off wants a
+# buffer at every port, and the wire from the partition's pin to that buffer
+# is then left to repair, where the wire between two pins is kept as drawn.
+# The net at the port is held, so that buffer_ports adds no second buffer.
+set port_master [[ord::get_db] findMaster $PORT_BUFFER]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]] != 1} {
+    continue
+  }
+  set iterms [$net getITerms]
+  set blocks_only [expr {[llength $iterms] > 0}]
+  foreach iterm $iterms {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      set blocks_only 0
+    }
+  }
+  if {!$blocks_only} {
+    continue
+  }
+  set name "port_buffer_top_$port_buffers"
+  set buffer [odb::dbInst_create $block $port_master $name]
+  set inner [odb::dbNet_create $block "${name}_net"]
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    $inner setDoNotTouch 1
+  } else {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    $net setDoNotTouch 1
+  }
+  set pin_box [$bterm getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "buffered $port_buffers ports that partition pins meet"

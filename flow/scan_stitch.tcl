@@ -170,7 +170,7 @@ dict for {clock chain_indices} $SCAN_CHAINS {
   }
 }
 
-# Build a two-level buffer tree on scan_en over its placed loads
+# Build a buffer tree on scan_en over its placed loads
 # Halve the loads across their longer spread until each group fits one buffer
 proc split_clusters {members size} {
   if {[llength $members] <= $size} {
@@ -256,16 +256,43 @@ foreach iterm $loads {
   $iterm disconnect
   $iterm connect $scan_enable
 }
+# A partition's scan_en pin at the top gets a buffer of its own, since the
+# pin stands at the partition's edge, away from the rows, and its view allows
+# less slew than a flop's pin.
 set leaf_inputs {}
+set cell_loads {}
 set number 0
-foreach cluster [cluster_pins $loads $SCAN_FANOUT] {
+foreach iterm $loads {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lassign [$iterm getAvgXY] ok x y
+    lappend leaf_inputs [buffer_cluster [list [list $iterm $x $y]] "scan_en_block_$number" \
+      $scan_enable $SCAN_BRANCH_BUFFER]
+    incr number
+  } else {
+    lappend cell_loads $iterm
+  }
+}
+set number 0
+foreach cluster [cluster_pins $cell_loads $SCAN_FANOUT] {
   lappend leaf_inputs [buffer_cluster $cluster "scan_en_leaf_$number" $scan_enable]
   incr number
 }
+set branch_inputs $leaf_inputs
 if {[llength $leaf_inputs] > $SCAN_FANOUT} {
+  set branch_inputs {}
   set number 0
   foreach cluster [cluster_pins $leaf_inputs $SCAN_FANOUT] {
-    buffer_cluster $cluster "scan_en_branch_$number" $scan_enable $SCAN_BRANCH_BUFFER
+    lappend branch_inputs [buffer_cluster $cluster "scan_en_branch_$number" $scan_enable $SCAN_BRANCH_BUFFER]
+    incr number
+  }
+}
+# Over a wide die the root would drive every branch across it: a level of
+# trunk buffers then parts the branches into a few groups.
+set root_fanout [expr {[info exists SCAN_ROOT_FANOUT] ? $SCAN_ROOT_FANOUT : $SCAN_FANOUT}]
+if {[llength $branch_inputs] > $root_fanout} {
+  set number 0
+  foreach cluster [cluster_pins $branch_inputs [expr {int(ceil([llength $branch_inputs] / double($root_fanout)))}]] {
+    buffer_cluster $cluster "scan_en_trunk_$number" $scan_enable $SCAN_BRANCH_BUFFER
     incr number
   }
 }

@@ -66,3 +66,10 @@ set POWER_PIN_LAYER M9
 
 # scan
 set SCAN_CHAINS {core_clk {20 21 22 23} hclk {24}}
+# The scan enable tree spans the die: its branches of BUFx4 left 775 ps of
+# slew at the ordering partition's scan_en (layout top 7). The branches and
+# the partitions' own buffers are BUFx12, and a level of trunks parts the
+# branches into four groups below a BUFx16f root.
+set SCAN_BRANCH_BUFFER BUFx12_ASAP7_75t_R
+set SCAN_ROOT_BUFFER BUFx16f_ASAP7_75t_R
+set SCAN_ROOT_FANOUT 4
