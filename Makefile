@@ -126,6 +126,28 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 $(addprefix signoff-bench-,$(LEVELS)): signoff-bench-%:
 	signoff run signoff/$*.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/$*.ci
 
+# Whole sign-off of every level, and the project's own checks of the layout
+# The partitions go first: the top's synthesis reads their timing views, and
+# the sign-off of the top needs theirs to have passed. Each make call below
+# starts anew, so that it sees the views that the one before it wrote.
+# SIGNOFF_RECORD=--record writes each run's figures to runs/signoff.csv.
+SIGNOFF_RECORD ?=
+SIGNOFF_OWN    := scan-shift figures flat-timing reset-xcheck $(addprefix check-floorplan-,$(LEVELS))
+
+.PHONY: signoff layout $(addprefix signoff-,$(LEVELS))
+layout:
+	$(MAKE) $(addprefix views-,$(PARTITIONS)) $(foreach level,$(PARTITIONS),build/$(level)/images/routed.png)
+	$(MAKE) views-amo_slice build/amo_slice/images/routed.png
+
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out build/signoff/$* $(SIGNOFF_RECORD)
+
+signoff: layout
+	$(MAKE) signoff-amo_bank
+	$(MAKE) signoff-amo_order
+	$(MAKE) signoff-amo_slice
+	$(MAKE) $(SIGNOFF_OWN)
+
 # Protocol models
 .PHONY: model
 model:

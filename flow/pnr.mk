@@ -26,7 +26,7 @@ PNR_STAGES := 1_floorplan 2_power 3_scan_swap 4_global_place 5_scan_stitch 6_det
 # Environment of one run on level $(1)
 pnr_env = FLOW_DIR=$(PNR_FLOW) PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) \
   BUILD_DIR=$(PNR_BUILD)/$(1) BLOCK_DIR=$(PNR_BUILD) \
-  NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) THREADS=$(PNR_THREADS)
+  NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) THREADS=$(PNR_THREADS) PNR_HOOKS=$(PNR_HOOKS)
 
 # Run script $(1) on level $(2), with more settings $(3), and keep its log as $(4)
 define pnr_run
@@ -41,61 +41,109 @@ include tools/tools.mk
 endif
 
 .SECONDEXPANSION:
-.PRECIOUS: $(foreach stage,$(PNR_STAGES) 7_global_route,$(PNR_BUILD)/%/$(stage).odb)
+.PRECIOUS: $(foreach stage,$(PNR_STAGES) 7_global_route,$(PNR_BUILD)/%/$(stage).odb) $(PNR_BUILD)/%.key
 
-# Stages in order, each from the checkpoint of the one before
-$(PNR_BUILD)/%/1_floorplan.odb: $$(NETLIST_$$*) $$(SDC_$$*) $(PNR_FLOW)/floorplan.tcl $(PNR_FLOW)/floorplan_%.tcl \
-    $(PNR_FLOW)/pins.tcl $(PNR_FLOW)/load.tcl $(PNR_FLOW)/settings/common.tcl $(PNR_FLOW)/settings/%.tcl
-	$(call pnr_run,$(PNR_FLOW)/floorplan.tcl,$*,,floorplan)
+# Stage keys
+# Each stage has a key file with a hash of what it reads: the key of the stage
+# before it, its own scripts and the command's settings. A key is rewritten
+# only when the hash changes, and a stage is redone when its key is newer than
+# its checkpoint, so a stage follows the content of its inputs, not their dates.
+# Every stage sources load.tcl and both settings files, which therefore go
+# into the first stage's key and reach the later ones through the chain.
+PNR_FORCE := $(PNR_BUILD)/.force
+.PHONY: $(PNR_FORCE)
 
-$(PNR_BUILD)/%/2_power.odb: $(PNR_BUILD)/%/1_floorplan.odb $(PNR_FLOW)/power.tcl
-	$(call pnr_run,$(PNR_FLOW)/power.tcl,$*,,power)
+define pnr_key
+	@mkdir -p $(@D)
+	@next=$@.$$$$; { echo '$(2)'; sha256sum $(1); } | sha256sum > $$next; \
+	  if cmp -s $$next $@; then rm $$next; else mv $$next $@; fi
+endef
 
-$(PNR_BUILD)/%/3_scan_swap.odb: $(PNR_BUILD)/%/2_power.odb $(PNR_FLOW)/scan_swap.tcl
-	$(call pnr_run,$(PNR_FLOW)/scan_swap.tcl,$*,,scan_swap)
+# Files that each stage reads besides the checkpoint before it
+PNR_READS_1_floorplan     = $(PNR_FLOW)/floorplan.tcl $(wildcard $(PNR_FLOW)/floorplan_$(1).tcl) $(PNR_FLOW)/pins.tcl \
+  $(PNR_FLOW)/load.tcl $(PNR_FLOW)/settings/common.tcl $(PNR_FLOW)/settings/$(1).tcl $(NETLIST_$(1)) \
+  $(or $(SDC_INPUTS_$(1)),$(SDC_$(1))) $(if $(filter amo_slice,$(1)),$(PNR_ABSTRACT_KEYS))
+PNR_READS_2_power         = $(PNR_FLOW)/power.tcl
+PNR_READS_3_scan_swap     = $(PNR_FLOW)/scan_swap.tcl
+PNR_READS_4_global_place  = $(PNR_FLOW)/global_place.tcl $(wildcard $(PNR_FLOW)/place_$(1).tcl)
+PNR_READS_5_scan_stitch   = $(PNR_FLOW)/scan_stitch.tcl
+PNR_READS_6_detail_place  = $(PNR_FLOW)/detail_place.tcl
+PNR_READS_7_cts           = $(PNR_FLOW)/cts.tcl $(wildcard $(PNR_FLOW)/cts_$(1).tcl) $(PNR_FLOW)/hold_repair.tcl
+PNR_READS_8_route         = $(PNR_FLOW)/route.tcl $(PNR_FLOW)/hold_repair.tcl
+PNR_READS_9_fill          = $(PNR_FLOW)/fill.tcl
+PNR_READS_10_eco          = $(PNR_FLOW)/eco.tcl $(PNR_FLOW)/hold_repair.tcl $(PNR_HOOKS)
+PNR_READS_final           = $(PNR_FLOW)/final.tcl
+PNR_THREADS_8_route       = $(PNR_ROUTE_THREADS)
+PNR_THREADS_10_eco        = $(PNR_ROUTE_THREADS)
 
-$(PNR_BUILD)/%/4_global_place.odb: $(PNR_BUILD)/%/3_scan_swap.odb $(PNR_FLOW)/global_place.tcl
-	$(call pnr_run,$(PNR_FLOW)/global_place.tcl,$*,,global_place)
+# The stage before each, and the key that each stage's key takes in
+PNR_BEFORE_2_power        := 1_floorplan
+PNR_BEFORE_3_scan_swap    := 2_power
+PNR_BEFORE_4_global_place := 3_scan_swap
+PNR_BEFORE_5_scan_stitch  := 4_global_place
+PNR_BEFORE_6_detail_place := 5_scan_stitch
+PNR_BEFORE_7_cts          := 6_detail_place
+PNR_BEFORE_8_route        := 7_cts
+PNR_BEFORE_9_fill         := 8_route
+PNR_BEFORE_10_eco         := 9_fill
+PNR_BEFORE_final          := 10_eco
 
-$(PNR_BUILD)/%/5_scan_stitch.odb: $(PNR_BUILD)/%/4_global_place.odb $(PNR_FLOW)/scan_stitch.tcl
-	$(call pnr_run,$(PNR_FLOW)/scan_stitch.tcl,$*,,scan_stitch)
+pnr_stage_key = $(PNR_BUILD)/$(1)/keys/$(2).key
+pnr_key_inputs = $(PNR_READS_$(2)) $(if $(PNR_BEFORE_$(2)),$(call pnr_stage_key,$(1),$(PNR_BEFORE_$(2))))
+pnr_key_command = $(2) level=$(1) threads=$(or $(PNR_THREADS_$(2)),$(PNR_THREADS)) platform=$(PLATFORM_DIR)
 
-$(PNR_BUILD)/%/6_detail_place.odb: $(PNR_BUILD)/%/5_scan_stitch.odb $(PNR_FLOW)/detail_place.tcl
-	$(call pnr_run,$(PNR_FLOW)/detail_place.tcl,$*,,detail_place)
+# Rules of each level's stages, written out for each level so that no stage
+# is an intermediate file of a chain of pattern rules. The first stage's key
+# also depends on the netlist's own rule, so that synthesis runs before the
+# netlist is hashed.
+PNR_SCRIPT_1_floorplan    := floorplan
+PNR_SCRIPT_2_power        := power
+PNR_SCRIPT_3_scan_swap    := scan_swap
+PNR_SCRIPT_4_global_place := global_place
+PNR_SCRIPT_5_scan_stitch  := scan_stitch
+PNR_SCRIPT_6_detail_place := detail_place
+PNR_SCRIPT_7_cts          := cts
+PNR_SCRIPT_8_route        := route
+PNR_SCRIPT_9_fill         := fill
+PNR_SCRIPT_10_eco         := eco
+PNR_SCRIPT_final          := final
+
+PNR_ABSTRACTS := $(foreach block,$(PNR_PARTITIONS),$(PNR_BUILD)/$(block)/$(block).lef)
+PNR_ABSTRACT_KEYS := $(foreach block,$(PNR_PARTITIONS),$(PNR_BUILD)/$(block)/keys/abstract.key)
+
+define pnr_stage_rules
+$(PNR_BUILD)/$(1)/keys/$(2).key: $(if $(PNR_BEFORE_$(2)),$(PNR_BUILD)/$(1)/keys/$(PNR_BEFORE_$(2)).key,\
+    $(NETLIST_$(1)) $(if $(filter amo_slice,$(1)),$(PNR_ABSTRACT_KEYS))) $(PNR_FORCE)
+	$$(call pnr_key,$$(call pnr_key_inputs,$(1),$(2)),$$(call pnr_key_command,$(1),$(2)))
+
+$(PNR_BUILD)/$(1)/$(2).odb: $(PNR_BUILD)/$(1)/keys/$(2).key $(if $(PNR_BEFORE_$(2)),| $(PNR_BUILD)/$(1)/$(PNR_BEFORE_$(2)).odb)
+	$$(call pnr_run,$(PNR_FLOW)/$(PNR_SCRIPT_$(2)).tcl,$(1),$(if $(PNR_THREADS_$(2)),THREADS=$(PNR_THREADS_$(2))),$(PNR_SCRIPT_$(2)))
+
+endef
+$(foreach level,$(PNR_LEVELS),$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage_rules,$(level),$(stage)))))
 
 $(PNR_BUILD)/%/reports/timing.rpt: $(PNR_BUILD)/%/6_detail_place.odb $(PNR_FLOW)/timing.tcl
 	$(call pnr_run,$(PNR_FLOW)/timing.tcl,$*,,timing)
 
 # Abstract of a partition from its routed design, one session for each corner
-PNR_ABSTRACTS := $(foreach block,$(PNR_PARTITIONS),$(PNR_BUILD)/$(block)/$(block).lef)
 ABSTRACT_STAGE ?= final
 
-$(PNR_ABSTRACTS): $(PNR_BUILD)/%.lef: $$(dir $$@)$(ABSTRACT_STAGE).odb $(PNR_FLOW)/abstract.tcl
+$(foreach level,$(PNR_LEVELS),$(PNR_BUILD)/$(level)/keys/abstract.key): $(PNR_BUILD)/%/keys/abstract.key: $(PNR_BUILD)/%/keys/$(ABSTRACT_STAGE).key $(PNR_FORCE)
+	$(call pnr_key,$(PNR_FLOW)/abstract.tcl $<,abstract level=$* stage=$(ABSTRACT_STAGE) corners=SS,TT,FF)
+
+# The top's own abstract is a hand-off view only
+PNR_ALL_ABSTRACTS := $(foreach level,$(PNR_LEVELS),$(PNR_BUILD)/$(level)/$(level).lef)
+
+$(PNR_ALL_ABSTRACTS): $(PNR_BUILD)/%.lef: $$(dir $$@)keys/abstract.key | $$(dir $$@)$(ABSTRACT_STAGE).odb
 	$(call pnr_run,$(PNR_FLOW)/abstract.tcl,$(notdir $*),CORNER=SS ABSTRACT_STAGE=$(ABSTRACT_STAGE),abstract_slow)
 	$(call pnr_run,$(PNR_FLOW)/abstract.tcl,$(notdir $*),CORNER=TT ABSTRACT_STAGE=$(ABSTRACT_STAGE),abstract_typical)
 	$(call pnr_run,$(PNR_FLOW)/abstract.tcl,$(notdir $*),CORNER=FF ABSTRACT_STAGE=$(ABSTRACT_STAGE),abstract_fast)
 
 # The top starts from the partitions' abstracts
-$(PNR_BUILD)/amo_slice/1_floorplan.odb: $(PNR_ABSTRACTS)
+$(PNR_BUILD)/amo_slice/1_floorplan.odb: | $(PNR_ABSTRACTS)
 
 $(PNR_BUILD)/%/7_global_route.odb: $(PNR_BUILD)/%/6_detail_place.odb $(PNR_FLOW)/global_route.tcl
 	$(call pnr_run,$(PNR_FLOW)/global_route.tcl,$*,,global_route)
-
-# Clock tree, routing, fill and the repair of the routed design
-$(PNR_BUILD)/%/7_cts.odb: $(PNR_BUILD)/%/6_detail_place.odb $(PNR_FLOW)/cts.tcl
-	$(call pnr_run,$(PNR_FLOW)/cts.tcl,$*,,cts)
-
-$(PNR_BUILD)/%/8_route.odb: $(PNR_BUILD)/%/7_cts.odb $(PNR_FLOW)/route.tcl
-	$(call pnr_run,$(PNR_FLOW)/route.tcl,$*,THREADS=$(PNR_ROUTE_THREADS),route)
-
-$(PNR_BUILD)/%/9_fill.odb: $(PNR_BUILD)/%/8_route.odb $(PNR_FLOW)/fill.tcl
-	$(call pnr_run,$(PNR_FLOW)/fill.tcl,$*,,fill)
-
-$(PNR_BUILD)/%/10_eco.odb: $(PNR_BUILD)/%/9_fill.odb $(PNR_FLOW)/eco.tcl
-	$(call pnr_run,$(PNR_FLOW)/eco.tcl,$*,THREADS=$(PNR_ROUTE_THREADS),eco)
-
-$(PNR_BUILD)/%/final.odb: $(PNR_BUILD)/%/10_eco.odb $(PNR_FLOW)/final.tcl
-	$(call pnr_run,$(PNR_FLOW)/final.tcl,$*,,final)
 
 # GDS of a level, merged by KLayout with the cells' layouts. No layout of the
 # fakeram macros exists, so they stay empty cells.
@@ -106,7 +154,12 @@ PNR_LEFS_amo_order = $(PNR_LEFS_amo_bank)
 PNR_LEFS_amo_slice = $(PNR_CELL_LEFS) $(PNR_ABSTRACTS)
 PNR_GDS_amo_slice  = $(foreach block,$(PNR_PARTITIONS),$(PNR_BUILD)/$(block)/final.gds)
 
-$(PNR_BUILD)/%/final.gds: $(PNR_BUILD)/%/final.odb $(PNR_FLOW)/gds.py $$(PNR_GDS_$$*)
+PNR_GDS_KEYS_amo_slice = $(foreach block,$(PNR_PARTITIONS),$(PNR_BUILD)/$(block)/keys/gds.key)
+
+$(foreach level,$(PNR_LEVELS),$(PNR_BUILD)/$(level)/keys/gds.key): $(PNR_BUILD)/%/keys/gds.key: $(PNR_BUILD)/%/keys/final.key $$(PNR_GDS_KEYS_$$*) $(PNR_FORCE)
+	$(call pnr_key,$(PNR_FLOW)/gds.py $< $(PNR_GDS_KEYS_$*),gds level=$* cells=$(PNR_CELL_GDS) empty=fakeram.*)
+
+$(foreach level,$(PNR_LEVELS),$(PNR_BUILD)/$(level)/final.gds): $(PNR_BUILD)/%/final.gds: $(PNR_BUILD)/%/keys/gds.key | $(PNR_BUILD)/%/final.odb $$(PNR_GDS_$$*)
 	@echo "pnr: $* gds"
 	@$(PYTHON_EXE) $(PNR_FLOW)/gds.py --def $(PNR_BUILD)/$*/final.def \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PNR_LEFS_$*) \
@@ -236,18 +289,18 @@ FLAT_TOP     := amo_slice
 FLAT_MODES   := func shift
 FLAT_CORNERS := SS FF
 
+# Each level's extracted parasitics, from its final layout
+$(foreach level,$(PNR_LEVELS),$(PNR_BUILD)/$(level)/keys/spef.key): $(PNR_BUILD)/%/keys/spef.key: $(PNR_BUILD)/%/keys/final.key $(PNR_FORCE)
+	$(call pnr_key,$(PNR_FLOW)/flat_parasitics.tcl $<,spef level=$*)
+
+$(foreach level,$(PNR_LEVELS),$(FLAT_DIR)/$(level)/final.spef): $(FLAT_DIR)/%/final.spef: $(PNR_BUILD)/%/keys/spef.key | $(PNR_BUILD)/%/final.odb
+	@mkdir -p $(@D)
+	@echo "pnr: $* parasitics"
+	@$(call pnr_env,$*) SPEF=$@ $(PNR) $(PNR_FLOW)/flat_parasitics.tcl > $(@D)/extract.log 2>&1 \
+	  || { tail -20 $(@D)/extract.log; exit 1; }
+
 .PHONY: flat-timing
-flat-timing:
-	@for level in $(PNR_PARTITIONS) $(FLAT_TOP); do \
-	  layout=$(PNR_BUILD)/$$level/final.odb; own=$(FLAT_DIR)/$$level/final.spef; \
-	  test -f $(PNR_BUILD)/$$level/final.v || { echo "flat_timing: no routed netlist of $$level"; exit 1; }; \
-	  for corner in $(FLAT_CORNERS); do \
-	    [ $(PNR_BUILD)/signoff/$$level/parasitics/$$corner.spef -nt $$layout ] || [ $$own -nt $$layout ] || { \
-	      echo "flat_timing: extracting $$level"; mkdir -p $(FLAT_DIR)/$$level; \
-	      $(call pnr_env,$$level) SPEF=$$own $(PNR) $(PNR_FLOW)/flat_parasitics.tcl > $(FLAT_DIR)/$$level/extract.log 2>&1 \
-	        || { tail -20 $(FLAT_DIR)/$$level/extract.log; exit 1; }; }; \
-	  done; \
-	done
+flat-timing: $(foreach level,$(PNR_PARTITIONS) $(FLAT_TOP),$(FLAT_DIR)/$(level)/final.spef)
 	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  log=$(FLAT_DIR)/$${mode}_$$corner.log; \
 	  $(call pnr_env,$(FLAT_TOP)) FLAT_DIR=$(FLAT_DIR) MODE=$$mode CORNER=$$corner \
@@ -297,3 +350,25 @@ scan-shift-cases:
 	  fi; \
 	  grep -E 'FAIL|flop [0-9]+ is' $$folder/case.log | sort -u | head -8; \
 	done
+
+# Hand-off views of each level: layout, abstract, timing views of the three
+# corners, netlist, parasitics, constraints and the pin order of each edge
+VIEWS_DIR := $(PNR_BUILD)/views
+SDC_VIEWS_amo_bank  := constraints/amo_bank.func.sdc constraints/amo_bank.shift.sdc constraints/partition_budgets.sdc
+SDC_VIEWS_amo_order := constraints/amo_order.func.sdc constraints/amo_order.shift.sdc constraints/partition_budgets.sdc
+SDC_VIEWS_amo_slice := constraints/amo_slice.func.sdc constraints/amo_slice.shift.sdc
+
+.PHONY: views $(addprefix views-,$(PNR_LEVELS))
+views: $(addprefix views-,$(PNR_LEVELS))
+
+$(addprefix views-,$(PNR_LEVELS)): views-%: $(PNR_BUILD)/%/final.gds $(PNR_BUILD)/%/$$*.lef \
+    $(FLAT_DIR)/%/final.spef scripts/pin_order.py $$(SDC_VIEWS_$$*)
+	@mkdir -p $(VIEWS_DIR)/$*
+	@cp $(PNR_BUILD)/$*/final.gds $(VIEWS_DIR)/$*/$*.gds
+	@cp $(PNR_BUILD)/$*/$*.lef $(VIEWS_DIR)/$*/$*.lef
+	@for view in slow typical fast; do cp $(PNR_BUILD)/$*/abstract_$$view.lib $(VIEWS_DIR)/$*/$*_$$view.lib; done
+	@cp $(PNR_BUILD)/$*/final.v $(VIEWS_DIR)/$*/$*.v
+	@cp $(FLAT_DIR)/$*/final.spef $(VIEWS_DIR)/$*/$*.spef
+	@cp $(SDC_VIEWS_$*) $(VIEWS_DIR)/$*/
+	@$(PYTHON_EXE) scripts/pin_order.py $(PNR_BUILD)/$*/final.def --out $(VIEWS_DIR)/$*/$*.pins
+	@echo "views: $* in $(VIEWS_DIR)/$*: $$(ls $(VIEWS_DIR)/$* | tr '\n' ' ')"
