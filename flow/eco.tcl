@@ -2,6 +2,7 @@
 
 source [file join $::env(FLOW_DIR) load.tcl]
 source [file join $::env(FLOW_DIR) hold_repair.tcl]
+source [file join $::env(FLOW_DIR) clock_leaves.tcl]
 # The tool's hooks, where the make include names them
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
@@ -14,8 +15,16 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER {*}$clock_layer
 set report_dir [file join $build_dir reports]
 set rules [file join $platform_dir rcx_patterns.rules]
 
-# Time the extracted wires
+# Time the extracted wires. Port budgets refer to the register nearest the
+# mean clock arrival; a level that asks for it reads its constraints again on
+# the extracted wires, so that the register is chosen on them.
+proc read_constraints_again {} {
+  if {[info exists ::SDC_AFTER_EXTRACTION] && $::SDC_AFTER_EXTRACTION} {
+    read_sdc $::env(SDC)
+  }
+}
 extract_parasitics -for_timing -ext_model_file $rules
+read_constraints_again
 report_stage 10_eco_before
 
 # Find the ports that meet logic with no buffer between. Repair can leave
@@ -37,15 +46,23 @@ foreach bterm [$block getBTerms] {
 }
 puts "[llength $bare_ports] ports meet logic with no buffer"
 
+# Clock leaves with register clock pins over the slew limit at the slow corner
+set clock_slew_limit [expr {[info exists CLOCK_SLEW_REPAIR] ? $CLOCK_SLEW_REPAIR : 75}]
+set clock_leaf_reach [expr {[info exists CLOCK_LEAF_REACH] ? $CLOCK_LEAF_REACH : 10}]
+set slow_clocks [slow_clock_nets $clock_slew_limit]
+puts "[llength $slow_clocks] clock nets drive register clock pins over $clock_slew_limit ps"
+
 set worst_setup [sta::worst_slack -max]
 set worst_hold [sta::worst_slack -min]
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
   + [sta::max_fanout_violation_count]}]
 
 # Repair only what fails, and reroute the nets that changed
-if {$worst_setup < $ECO_SETUP_MARGIN || $worst_hold < $ECO_HOLD_MARGIN || $limits > 0 || [llength $bare_ports] > 0} {
+if {$worst_setup < $ECO_SETUP_MARGIN || $worst_hold < $ECO_HOLD_MARGIN || $limits > 0 || [llength $bare_ports] > 0
+    || [llength $slow_clocks] > 0} {
   remove_fillers
   global_route -start_incremental
+  split_slow_clock_leaves $clock_slew_limit $clock_leaf_reach
 
   # Buffer the bare ports and keep the buffers through the repairs below.
   # Sign-off wants a buffer at a port that a partition's pin drives too, so
@@ -78,6 +95,7 @@ if {$worst_setup < $ECO_SETUP_MARGIN || $worst_hold < $ECO_HOLD_MARGIN || $limit
   global_connect
   check_placement -verbose
   extract_parasitics -for_timing -ext_model_file $rules
+  read_constraints_again
 } else {
   puts "nothing to repair"
 }

@@ -33,6 +33,11 @@ set PIN_LAYERS_VERTICAL {M5}
 # edge, about 140 um farther, and its far registers were clocked 78 ps after
 # the mean.
 set CTS_APPLY_NDR full
+# The tree is estimated with M5's resistance, and its nets are routed on M4
+# to M6 to match. On the lower layers the root of the read gate's branch, one
+# BUFx16f driving 18 leaves over 245 um of wire, put its far leaf 163 ps
+# behind it, and that leaf's port registers 77 ps after the mean.
+set CLOCK_TRUNK_LAYERS M4-M6
 
 # timing repair
 # The issue inputs reach their registers over short and long paths that share
