@@ -71,7 +71,7 @@ PNR_READS_6_detail_place  = $(PNR_FLOW)/detail_place.tcl
 PNR_READS_7_cts           = $(PNR_FLOW)/cts.tcl $(wildcard $(PNR_FLOW)/cts_$(1).tcl) $(PNR_FLOW)/hold_repair.tcl
 PNR_READS_8_route         = $(PNR_FLOW)/route.tcl $(PNR_FLOW)/hold_repair.tcl
 PNR_READS_9_fill          = $(PNR_FLOW)/fill.tcl
-PNR_READS_10_eco          = $(PNR_FLOW)/eco.tcl $(PNR_FLOW)/hold_repair.tcl $(PNR_HOOKS)
+PNR_READS_10_eco          = $(PNR_FLOW)/eco.tcl $(PNR_FLOW)/hold_repair.tcl $(PNR_FLOW)/clock_leaves.tcl $(PNR_HOOKS)
 PNR_READS_final           = $(PNR_FLOW)/final.tcl
 PNR_THREADS_8_route       = $(PNR_ROUTE_THREADS)
 PNR_THREADS_10_eco        = $(PNR_ROUTE_THREADS)
@@ -372,3 +372,20 @@ $(addprefix views-,$(PNR_LEVELS)): views-%: $(PNR_BUILD)/%/final.gds $(PNR_BUILD
 	@cp $(SDC_VIEWS_$*) $(VIEWS_DIR)/$*/
 	@$(PYTHON_EXE) scripts/pin_order.py $(PNR_BUILD)/$*/final.def --out $(VIEWS_DIR)/$*/$*.pins
 	@echo "views: $* in $(VIEWS_DIR)/$*: $$(ls $(VIEWS_DIR)/$* | tr '\n' ' ')"
+
+# Each pin order case edits a copy of the ordering partition's DEF, and the
+# script must stop on it
+PIN_ORDER_CASES := $(wildcard tests/cases/pin_order_*.sed)
+
+.PHONY: pin-order-cases
+pin-order-cases: $(PNR_BUILD)/amo_order/final.odb scripts/pin_order.py
+	@for case in $(PIN_ORDER_CASES); do \
+	  folder=$(PNR_BUILD)/amo_order/$$(basename $$case .sed); mkdir -p $$folder; \
+	  sed -f $$case $(PNR_BUILD)/amo_order/final.def > $$folder/final.def; \
+	  ! cmp -s $(PNR_BUILD)/amo_order/final.def $$folder/final.def || { echo "pin_order case $$case changes nothing"; exit 1; }; \
+	  echo "pin_order case $$case"; \
+	  if $(PYTHON_EXE) scripts/pin_order.py $$folder/final.def --out $$folder/pins.txt 2> $$folder/case.log; then \
+	    echo "  the script passed a bad input, see $$folder/case.log"; exit 1; \
+	  fi; \
+	  sed 's/^/  /' $$folder/case.log; \
+	done
