@@ -268,3 +268,35 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 puts "buffered $port_buffers ports that partition pins meet"
+
+# The buffers of the south ports (rsp_* from u_order) stay in a band along
+# the south edge, under their ports. Left free, the placer put them 18 to
+# 26 um up the strip, beside the west edge of the issue multiplexer's region,
+# where the issue bus leaves it westwards, and detailed routing left 785
+# violations there (top 9).
+set south_buffers {}
+set south_x {}
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {![string match port_buffer_top_* [$inst getName]]} {
+    continue
+  }
+  set port_net [[$inst findITerm Y] getNet]
+  foreach bterm [$port_net getBTerms] {
+    set pin_box [$bterm getBBox]
+    if {[$pin_box yMin] <= [$core yMin]} {
+      lappend south_buffers $inst
+      lappend south_x [$pin_box xMin] [$pin_box xMax]
+    }
+  }
+}
+if {[llength $south_buffers] > 0} {
+  set band_margin [expr {round($PORT_BUFFER_MARGIN * $dbu)}]
+  set band [odb::dbRegion_create $block south_port_buffers]
+  odb::dbBox_create $band [expr {[tcl::mathfunc::min {*}$south_x] - $band_margin}] [$core yMin] \
+    [expr {[tcl::mathfunc::max {*}$south_x] + $band_margin}] [expr {[$core yMin] + round($PORT_BUFFER_BAND * $dbu)}]
+  foreach inst $south_buffers {
+    $band addInst $inst
+  }
+  puts "kept [llength $south_buffers] port buffers in a band of $PORT_BUFFER_BAND um along the south edge"
+}

@@ -41,6 +41,10 @@ set PLACE_DENSITY 0.40
 # The issue multiplexer of u_request stands under the ordering partition's
 # reissue pins, in a band this much wider on each side (place_amo_slice.tcl).
 set ISSUE_MUX_MARGIN 4
+# The buffers of the south ports stand in a band this tall along the south
+# edge, this much wider than their ports on each side (place_amo_slice.tcl).
+set PORT_BUFFER_BAND 4.32
+set PORT_BUFFER_MARGIN 2
 
 # clock tree
 set CLOCK_TAP_BUFFER BUFx16f_ASAP7_75t_R
@@ -52,6 +56,12 @@ set PARTITION_CLOCK_TOLERANCE 20
 set PARTITION_CLOCK_ROUNDS 4
 
 # routing
+# At global route the strip's clock east of x = 280 um comes about 60 ps
+# later than after the tree (the issue multiplexer's region is crowded, and
+# the router drops the clock nets' spacing rule there), and a port buffer
+# path into u_bank0's scan_in reads 49 ps short. Extraction gained 40 ps on
+# layout top 7, so the top routes in detail from -60 ps on.
+set ROUTE_START_SLACK -60
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7
 # Clock trunks cross the partitions, so they are kept to the upper layers.
@@ -62,6 +72,9 @@ set CLOCK_TRUNK_LAYERS M5-M7
 # 1,073 violations there. The repair of the routed top mends setup and hold
 # alone.
 set ECO_REPAIR_DESIGN 0
+# The top's clock moves by up to 90 ps between the tree and the routed layout,
+# so its port budgets are read again on the extracted wires (eco.tcl).
+set SDC_AFTER_EXTRACTION 1
 set POWER_PIN_LAYER M9
 
 # scan
