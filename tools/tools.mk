@@ -9,6 +9,8 @@ SYNTH_RUN      = $(SYNTH) $(SYNTH_SCRIPT) -threads $(SYNTH_THREADS) -platform $(
 # Place and route
 PNR           := laypnr -no_init -no_splash -exit
 PNR_HOOKS     := tools/pnr_hooks.tcl
+# Extraction for flat timing keeps its result on a layout with wiring faults
+PNR_EXTRACT_FAULT_OPTIONS := -allow_connection_faults
 
 # Simulation
 SIM           := poppy sim
