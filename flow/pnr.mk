@@ -291,13 +291,15 @@ FLAT_CORNERS := SS FF
 
 # Each level's extracted parasitics, from its final layout
 $(foreach level,$(PNR_LEVELS),$(PNR_BUILD)/$(level)/keys/spef.key): $(PNR_BUILD)/%/keys/spef.key: $(PNR_BUILD)/%/keys/final.key $(PNR_FORCE)
-	$(call pnr_key,$(PNR_FLOW)/flat_parasitics.tcl $<,spef level=$*)
+	$(call pnr_key,$(PNR_FLOW)/flat_parasitics.tcl $<,spef level=$* faults=$(PNR_EXTRACT_FAULT_OPTIONS))
 
 $(foreach level,$(PNR_LEVELS),$(FLAT_DIR)/$(level)/final.spef): $(FLAT_DIR)/%/final.spef: $(PNR_BUILD)/%/keys/spef.key | $(PNR_BUILD)/%/final.odb
 	@mkdir -p $(@D)
 	@echo "pnr: $* parasitics"
-	@$(call pnr_env,$*) SPEF=$@ $(PNR) $(PNR_FLOW)/flat_parasitics.tcl > $(@D)/extract.log 2>&1 \
+	@$(call pnr_env,$*) SPEF=$@ EXTRACT_FAULT_OPTIONS="$(PNR_EXTRACT_FAULT_OPTIONS)" \
+	  $(PNR) $(PNR_FLOW)/flat_parasitics.tcl > $(@D)/extract.log 2>&1 \
 	  || { tail -20 $(@D)/extract.log; exit 1; }
+	@grep '^flat_parasitics: WARNING' $(@D)/extract.log || true
 
 .PHONY: flat-timing
 flat-timing: $(foreach level,$(PNR_PARTITIONS) $(FLAT_TOP),$(FLAT_DIR)/$(level)/final.spef)
