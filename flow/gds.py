@@ -16,6 +16,35 @@ def macro_names(lef_files):
     return names
 
 
+def block_sizes(lef_files):
+    """SIZE of each macro of CLASS BLOCK, in um."""
+    sizes = {}
+    for lef in lef_files:
+        text = open(lef).read()
+        for name, body in re.findall(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\b", text, re.S | re.M):
+            size = re.search(r"\bSIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            if re.search(r"\bCLASS\s+BLOCK\b", body) and size:
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+def placed_blocks(def_file, sizes):
+    """Each placed block of the DEF as (master, lower left x, y, upper right x, y) in um."""
+    text = open(def_file).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    found = []
+    pattern = r"^\s*-\s+(\S+)\s+(\S+)\s+[^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)"
+    for name, master, x, y, orient in re.findall(pattern, text, re.M):
+        if master not in sizes:
+            continue
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x, y = int(x) / units, int(y) / units
+        found.append((name, master, x, y, x + width, y + height))
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -50,6 +79,29 @@ def main():
     for gds in args.gds:
         layout.read(gds, merge)
         print(f"gds: merged {gds}")
+
+    # The DEF reader places a mirrored block (MY, FN) with its origin at the
+    # DEF's location, which is the corner of its outline: such a block then
+    # stands one width west of its place. Put each block where the DEF has it.
+    expected = placed_blocks(args.def_file, block_sizes(args.lef))
+    for inst in list(top.each_inst()):
+        cell = inst.cell
+        if cell.name not in {master for _, master, *_ in expected} or cell.bbox().empty():
+            continue
+        box = inst.dbbox()
+        here = [item for item in expected if item[1] == cell.name
+                and abs(item[2] - box.left) < 1e-3 and abs(item[3] - box.bottom) < 1e-3
+                and abs(item[4] - box.right) < 1e-3 and abs(item[5] - box.top) < 1e-3]
+        if here:
+            continue
+        origin = inst.dcplx_trans.disp
+        moved = [item for item in expected if item[1] == cell.name
+                 and abs(item[2] - origin.x) < 1e-3 and abs(item[3] - origin.y) < 1e-3]
+        if len(moved) != 1:
+            raise SystemExit(f"gds: {cell.name} at {box} matches no place of the DEF")
+        name, _, left, bottom, right, top_edge = moved[0]
+        inst.transform(db.DCplxTrans(left - box.left, bottom - box.bottom))
+        print(f"gds: moved {name} ({cell.name}) from x = {box.left:.3f} to {left:.3f} um, where the DEF places it")
 
     # Check that every placed cell has a layout
     placed = {layout.cell(index).name for index in top.called_cells()}

@@ -219,11 +219,11 @@ odb::dbBox_create $region $left [[$block getCoreArea] yMin] $right $strip_top
 foreach inst [dict values $members] {
   $region addInst $inst
 }
-# The region's cells pile up against its west edge, where about 700 issue
-# nets leave it towards the west column, and detailed routing left most of
-# its violations there (x = 240 to 250 um on top 10). Padding on both sides
-# of each cell leaves their pins room on the low layers.
-set_placement_padding -instances [dict values $members] -left $ISSUE_MUX_PADDING -right $ISSUE_MUX_PADDING
+# About 700 issue nets leave the region westwards across its west edge, and
+# the request data from the ports west of it comes in the same way; detailed
+# routing leaves most of its violations just west of that edge. Two sites of
+# padding on the region's cells, and a lane of 8 um kept free of cells west
+# of the edge, each made global routing fail there (runs, Top to GDS).
 puts [format "kept %d multiplexer cells, %d hold registers, %d select registers and their load logic (%d cells) in x = %.1f to %.1f um" \
   [dict size $issue_mux] $holds $selects [dict size $members] [expr {$left / double($dbu)}] [expr {$right / double($dbu)}]]
 
@@ -252,16 +252,17 @@ foreach bterm [$block getBTerms] {
   set name "port_buffer_top_$port_buffers"
   set buffer [odb::dbInst_create $block $port_master $name]
   set inner [odb::dbNet_create $block "${name}_net"]
-  # The net at the port keeps the port's name, so that netlist and
-  # parasitics name it alike
   if {[$bterm getIoType] eq "OUTPUT"} {
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $inner
-    }
-    [$buffer findITerm A] connect $inner
-    [$buffer findITerm Y] connect $net
-    $net setDoNotTouch 1
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    $inner setDoNotTouch 1
+    # The net at the port takes the port's name, so that netlist and
+    # parasitics name it alike; the partition's wire takes the new name
+    set port_name [$net getName]
+    $net rename "${name}_in"
+    $inner rename $port_name
   } else {
     foreach iterm $iterms {
       $iterm disconnect

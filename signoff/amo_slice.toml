@@ -86,6 +86,13 @@ reason = "the scan chains are stitched after global placement, and the top's own
 
 # Reset synchronizers
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb.*"]
+modes = ["func"]
+reason = "hresetn is synchronous to hclk at both edges and timed as an AHB input; it resets the hclk registers of u_ahb directly, so these paths stay inside hclk"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n", "hresetn"]
 modes = ["func"]
@@ -115,13 +122,6 @@ scheme = "qualified"
 from = ["u_ahb.read_data*"]
 modes = ["func"]
 reason = "read data stays put from the acknowledge toggle until the next request, and hclk reads it only on the synchronized acknowledge"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "hresetn", "u_reset.u_core_reset_sync.q*", "u_ahb.request_toggle*", "u_ahb.acknowledge_toggle*",
-        "u_ahb.core_busy_sample*", "u_ahb.request_op*", "u_ahb.request_index*", "u_ahb.request_data*", "u_ahb.read_data*"]
-modes = ["shift"]
-reason = "in scan shift every flop loads its scan input, and no chain mixes clocks, so no functional crossing is sampled"
 
 [[allow]]
 what = "unread_input"

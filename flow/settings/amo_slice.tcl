@@ -41,8 +41,6 @@ set PLACE_DENSITY 0.40
 # The issue multiplexer of u_request stands under the ordering partition's
 # reissue pins, in a band this much wider on each side (place_amo_slice.tcl).
 set ISSUE_MUX_MARGIN 4
-# Sites of padding on each side of every cell of that region
-set ISSUE_MUX_PADDING 2
 # The buffers of the south ports stand in a band this tall along the south
 # edge, this much wider than their ports on each side (place_amo_slice.tcl).
 set PORT_BUFFER_BAND 4.32
@@ -88,6 +86,3 @@ set SCAN_CHAINS {core_clk {20 21 22 23} hclk {24}}
 set SCAN_BRANCH_BUFFER BUFx12_ASAP7_75t_R
 set SCAN_ROOT_BUFFER BUFx16f_ASAP7_75t_R
 set SCAN_ROOT_FANOUT 4
-# Branches of 24 leaves left up to 381 ps of slew at the leaves' inputs over
-# the die (top 10), so the top's tree has 12 loads to a buffer.
-set SCAN_FANOUT 12
