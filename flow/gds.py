@@ -1,6 +1,7 @@
 """GDS of a routed level, merged with the cells' layouts."""
 
 import argparse
+import os
 import re
 
 import klayout.db as db
@@ -59,7 +60,9 @@ def main():
     technology = db.Technology()
     technology.load(args.tech)
     options = technology.load_layout_options
-    options.lefdef_config.lef_files = args.lef
+    # The reader takes relative LEF paths from the DEF's folder, and makes an
+    # empty stand-in for a macro whose LEF it does not find: give it full paths
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
     options.lefdef_config.read_lef_with_def = False
     layout = db.Layout()
     layout.dbu = technology.dbu
