@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 # input, partition scan pin or scan output port must be reached.
 proc chain_successors {net parity depth} {
   set found {}
-  if {$depth > 8 || $net eq "NULL"} {
+  if {$depth > 64 || $net eq "NULL"} {
     return $found
   }
   foreach bterm [$net getBTerms] {
