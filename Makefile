@@ -170,7 +170,7 @@ ci:
 PICTURE_WIDTH ?= 640
 PICTURE_STAGE_amo_bank  ?= routed
 PICTURE_STAGE_amo_order ?= routed
-PICTURE_STAGE_amo_slice ?= placed
+PICTURE_STAGE_amo_slice ?= routed
 
 .PHONY: pictures
 pictures: $(foreach level,$(LEVELS),doc/images/$(level).png)

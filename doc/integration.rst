@@ -1,8 +1,8 @@
 Biyar-AMO integration notes
 ===========================
 
-The Biyar-AMO slice is delivered as a hardened block of about 530 x 265 um
-(first estimate, fixed at RTL freeze) in the ASAP7 kit, with its two kinds of
+The Biyar-AMO slice is delivered as a hardened block of 520.704 x 260.352 um
+(the outline fixed at RTL freeze) in the ASAP7 kit, with its two kinds of
 partition hardened inside it. You place one slice per HBM channel. Its
 behaviour at the ports is specified in the Biyar-AMO slice interface.
 
@@ -10,7 +10,13 @@ behaviour at the ports is specified in the Biyar-AMO slice interface.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout.
+The Makefile builds every view from a clean checkout: ``make layout`` lays
+out the partitions and then the top, and writes each level's views to
+``build/views/LEVEL/`` (``make views-LEVEL`` for one level). The files are
+``LEVEL.gds``, ``LEVEL.lef``, ``LEVEL_slow.lib``, ``LEVEL_typical.lib``,
+``LEVEL_fast.lib``, ``LEVEL.v``, ``LEVEL.spef``, the level's SDC files and
+``LEVEL.pins``, which lists each edge's pins in order (north and south west
+to east, east and west south to north) with layer and place.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +30,8 @@ The Makefile builds every view from a clean checkout.
      - abstract of the slice, with pins, blockages on M1 to M7 and the supply
        pins
    * - Liberty
-     - one timing view per corner: SS 0.63 V 100 C, and FF 0.77 V 0 C
+     - one timing view per corner, each written in a session of its own from
+       constraints without driving cells: SS, TT and FF
    * - netlist
      - Verilog of the top with the partitions as instances, and of each
        partition, scan included

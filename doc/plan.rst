@@ -740,6 +740,32 @@ west and east edges. The outline is 520.704 x 260.352 um (0.1356 mm2).
      - 67.7% at global route, as the flow reports it
      - Top to global route
 
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen as of commit ``cad4eeb``. From then on an RTL change needs a
+reason from a report, a review or a failing test, and names it.
+
+The layout runs had named three candidate changes. None was made, since the
+runs that followed closed timing without them:
+
+* a registered enable for the bank's input clock gate, whose enable comes from
+  ``issue_valid`` through the port buffer alone. The gate reads 23 ps short
+  at global route, and the rebuilt bank routes from there to +4.4 ps of setup
+  in the flow (Bank partition to GDS, in the runs folder);
+* a record select in the ordering partition that pairs the two north banks
+  first, to cut the nets across the partition's middle. The wider partition
+  (98.496 um) routes clean with +41.8 ps of setup;
+* separate issue multiplexers for the west and the east bank column in
+  ``u_request``. The multiplexer placed under the reissue pins met setup at
+  global route (Top to GDS, in the runs folder).
+
+The outline follows from the partitions at 54% utilization, the 11.52 um
+channels (the widest on the placement grid within 12 um) and the top's bands
+(north 30.144 um, south strip 40.128 um): **520.704 x 260.352 um**, a 2:1
+rectangle with its long side south, **135,566 um2** (0.1356 mm2). The
+partitions' and the top's sizes above are the frozen floorplan.
+
 
 Verification
 ------------
