@@ -3,12 +3,14 @@ Bank partition to GDS
 
 The bank (``amo_bank``) was taken from its placed database through the clock
 tree, routing, fill and the repair of the routed design to ``final.def`` and
-``final.gds``, with ``make pnr-amo_bank``. It reaches GDS with no router
-violation, and sign-off passes slack, electrical and clocks at 10.8 ps of
+``final.gds``, with ``make pnr-amo_bank``. Bank 10 reached GDS with no router
+violation, and sign-off passed slack, electrical and clocks at 10.8 ps of
 setup slack and 11.3 ps of hold slack, with every port register clocked within
-34 ps of the mean. The whole sign-off run passes every check that applies. The
-netlist is synthesized from the bank RTL as committed, whose last change
-touched assertions only.
+34 ps of the mean. The bank now in use is bank 12 (section Rebuild with the
+port buffers kept): its whole sign-off run passes every check that applies,
+at 14.4 ps of setup slack and 9.0 ps of hold slack, with every port register
+within 30.2 ps of the mean. The netlist is synthesized from the bank RTL as
+committed, whose last change touched assertions only.
 
 Flow
 ----
@@ -322,6 +324,83 @@ synthesized netlist as with the routed one:
 The assertions were checked before reset had reached the registers in the
 bench's two-state starts. ``cad4eeb`` holds them until the first reset, and
 leaves the netlists as they were.
+
+Rebuild with the port buffers kept (bank 11 and bank 12)
+--------------------------------------------------------
+
+The top's electrical check found four of the bank's record outputs
+(``rec_park``, ``rec_rsp``, ``rec_valid``, ``rec_wake``) driven by
+``HB1xp67``: hold repair had resized their port buffers to delay cells, whose
+weak drive gave 336 ps of slew at the ordering partition's ``rec2_valid`` pin
+(limit 297 ps). Hold repair now holds the port buffers and the nets between
+them and their ports (``flow/hold_repair.tcl``), so that the delay goes in
+behind the buffer.
+
+Bank 11, the bank rebuilt so, read 22.9 ps short at global route on the
+clock gate of ``u_input_gate`` (18.1 ps on bank 10) and routes from -30 ps
+on, since bank 10 gained 22 ps from global route to the extracted layout.
+It reached setup +4.4 ps and hold +8.5 ps in the flow with no router
+violation, and the whole sign-off run failed ``clocks``:
+
+.. code-block:: text
+
+   FAIL  clocks       5 of 10 items passed, 2120 s
+     fail port_skew/func/SS/core_clk: 0.076442 ns (at most 0.0625), read_data[30]$_DFF_P_/CLK at 0.3181, mean 0.2417
+     fail slew/func/TT: 168.75 ps (at most 60), read_data[229]$_DFF_P_/CLK; 21 of 5371 pins over
+
+Four registers of the leaf ``clknet_leaf_8__05919_`` stood 23 um from the
+other 17 after repair and legalization, on 185 um of leaf wire (200 ps of
+clock slew at SS). The read gate's branch is one ``BUFx16f`` driving 18 leaf
+buffers over 245 um of wire, and its farthest leaf switched 163 ps after it,
+which put ``read_data[30]`` 77 ps after the mean. The tool's own clock tree
+repair, tried on that layout, left 105 ps of slew and 77 ps of offset.
+
+Bank 12 routes the bank's clock nets on M4 to M6 (``CLOCK_TRUNK_LAYERS``),
+the layers that the tree's estimate assumes, and the repair of the routed
+design gives a leaf with a register clock pin over 75 ps at SS a copy of its
+buffer among its far registers, fed from the leaf's own input
+(``flow/clock_leaves.tcl``). A first try put a buffer behind the leaf
+instead, which cured the slew and put those eight registers 79 ps after the
+mean.
+
+.. list-table:: Bank 11 and bank 12, flow figures (ps)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Bank 11
+     - Bank 12
+   * - worst setup at global route (SS)
+     - -22.9
+     - -3.4
+   * - setup and hold, extracted (SS, FF)
+     - +4.4, +8.5
+     - +6.5, +12.9
+   * - router violations
+     - 0
+     - 0
+   * - worst register clock pin slew at SS, macros left out
+     - 200.2
+     - under 75
+   * - farthest register from the mean clock at SS
+     - 79.1 (``read_data``)
+     - 32.6 (an SRAM clock pin); ``read_data`` within 14
+
+The whole sign-off run on bank 12 (``make signoff-amo_bank
+SIGNOFF_RECORD=--record``, 2,069 s on four cores) passed every check:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1254 s
+   PASS  slack        36 of 36 items passed, 1254 s
+   PASS  clocks       10 of 10 items passed, 1900 s
+   PASS  drc          3 of 3 items passed, 2061 s
+   PASS  mutants      2 of 2 items passed, 2069 s
+   figures: ... cell_area_um2=3328.5 ... power_mw=26.795 period_ns=1.25 setup_slack_ns=0.014402 hold_slack_ns=0.009029
+   SIGNOFF PASS amo_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its clock figures: typical-corner clock slew 43.3 ps at most, port registers
+within 30.2 ps of the mean, skew 44.6 ps, mean latency 221 ps.
 
 Not checked
 -----------

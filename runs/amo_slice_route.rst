@@ -304,22 +304,136 @@ before, and the ordering partition's of 10:15. Against these, the banks'
 registers stand 41 to 44 ps ahead of the top's mean (north banks) and 21 to
 25 ps behind it (south banks), and the ordering partition's 8 ps behind.
 
+Port buffers, scan enable tree and the south band (top 9 and top 10)
+--------------------------------------------------------------------
+
+Top 9 took the sign-off findings of top 7 into the flow, on the rebuilt
+partitions (bank 11, order as signed off):
+
+* every port that a partition's pin met with no cell between (the 530
+  ``rsp_*`` outputs of ``u_order`` and the partitions' 36 scan ports) gets a
+  port buffer before global placement, and the wire to the partition's pin is
+  left to repair (``place_amo_slice.tcl``);
+* each partition's ``scan_en`` pin gets a ``BUFx12`` of its own, the branches
+  are ``BUFx12``, and four trunk buffers below a ``BUFx16f`` root part the
+  branches (``scan_stitch.tcl``, ``SCAN_ROOT_FANOUT``);
+* hold repair keeps the port buffers (``hold_repair.tcl``), and the repair of
+  the routed design mends the router's last markers through the tool's hook.
+
+Top 9 met setup by 86.2 ps at placement, and by 13.5 ps with hold at 15.0 ps
+after the tree, but read 49.0 ps short at global route. Two things stood out.
+The ``rsp_*`` port buffers had been placed 18 to 26 um up the strip, beside
+the west edge of the issue multiplexer's region, where about 700 issue nets
+leave it westwards, and detailed routing left 785 violations there, most of
+them ``more nets than tracks`` at x = 249 to 250 um. And the strip's clock
+east of x = 280 um came 60 to 90 ps later at global route than after the
+tree (mean 712 ps against 617 ps), where the router had dropped the spacing
+rule of the strip's clock nets for congestion.
+
+Top 10 keeps the south port buffers in a 4.32 um band along the south edge,
+under their ports. With the same tree, its global route read -10.3 ps of
+setup and +15.0 ps of hold, and the strip's clock stayed within 583 to
+622 ps against 559 to 567 ps in the north band. A trial that let the top's
+clock nets use M4 as well as M5 to M7 stopped at global route with 1,788
+gcell edges short of tracks, so the clock keeps to M5 to M7.
+
+Top 10 reached GDS with setup +89.5 ps and hold -2.2 ps at the fast corner
+(one end) in the flow, after the repair of the routed design copied 11 of the
+strip's clock leaves whose registers saw over 75 ps of clock slew. Detailed
+routing and the tool's mending left 257 violations, 248 of them at x = 240 to
+250 um and y = 10 to 40 um: just west of the multiplexer's region, where
+about 700 issue nets leave it westwards and the request data comes in from
+the ports. Six pins of the scan enable tree kept up to 381 ps of slew.
+
+Its netlist also shorted each buffered output port to the wire before its
+buffer: the flow had moved the port onto a new net and left the port's name
+on the wire from ``u_order``, and the written netlist joined the two by
+name. The whole sign-off run on top 10 failed ``structure`` (546 loops and
+546 nets with fighting drivers) and ``equiv`` on those 526 ``rsp_*``
+outputs. The flow now moves the partition's pin to the new net, and the
+port keeps its net and name.
+
+Two tries at the violations west of the region failed at global route:
+two sites of padding on each of the region's cells (130 gcell edges short of
+tracks, near x = 242 um, y = 19 um), and a lane of 8 um kept free of cells
+west of the region's edge (5,010 edges short, near x = 230 um and over the
+ordering partition). Both were taken out. So was a scan enable tree of 12
+loads to a buffer (517 leaves), tried for the six slews above.
+
+The first fix of the port names moved the partition's pin to the new net
+instead of the port. That is the same circuit, with the nets made in
+another order, and global routing then failed near the region's west edge
+too (80 gcell edges short), with and without the scan enable change. The
+fix now renames the two nets and keeps top 10's order, and global routing
+gives top 10's figures again (-10.3 ps, +15.0 ps). The crowding at that
+edge therefore lies within the router's reach by a narrow margin, and a
+change of net order alone can tip it.
+
+Top 11 is top 10 with the port names fixed, in the same net order. It gives
+top 10's figures exactly:
+
+.. list-table:: Top 11, flow figures, slow corner for setup, fast for hold (ps)
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Stage
+     - WNS
+     - Hold
+     - Note
+   * - ``6_detail_place``
+     - 86.2
+     -
+     - ideal clocks
+   * - ``7_cts``
+     - 13.5
+     - 15.0
+     -
+   * - ``8_global_route``
+     - -10.3
+     - 15.0
+     - 0 gcell edges short; worst path ``u_request.hold_enable`` to the hold
+       registers
+   * - ``10_eco``, before repair
+     - 84.7
+     - 9.3
+     - extracted, port budgets read again on the extracted wires
+   * - ``final``
+     - 89.5
+     - -2.2
+     - 257 router violations, 6 slew misses on the scan enable tree,
+       48,786 cells
+
+The hold miss is one scan path, ``u_request.pick_hold[14]`` to the scan input
+of ``u_request.pick_skid[14]``, which the repair of the routed design met
+before its last reroute.
+
+A trial of the repair stage that, after its detailed route, destroyed the
+wires of the 295 nets at the 282 markers left and routed them again (on
+top 11's filled layout) ended with 1,588 markers, and the tool's mending then
+left 1,540; it was not kept.
+
+The GDS merge placed the mirrored banks one bank width west of their places,
+since the reader took the relative paths of the partitions' abstracts from
+the DEF's folder and made empty stand-ins for them; ``gds.py`` now gives it
+full paths, and checks every block's place against the DEF.
+
 Not checked
 -----------
 
-* The long issue nets got no layer range or non-default rule of their own.
-  The multiplexer's place alone closed the bus at global route, and time ran
-  out for a run with them, so the margin on the leg to a north bank
-  (16.6 ps at global route) rests on the router's choice of layers.
-* The top's tree was balanced against the bank views of 09:25, not against
-  the present ones. A run from the tree on is needed to balance it again.
-* Detailed routing left 60 violations at the south banks' issue pins and at
-  the west edge of the multiplexer's region, and 15 slew misses stand.
-* ``scan_out[11]`` misses hold by 19.6 ps at the fast corner in the flow's
-  timing, where sign-off's ``slack`` passed.
-* The freed wires and port buffers of ``eco.tcl`` have not reached a routed
-  layout, and the scan enable tree is unchanged.
-* Sign-off's ``clocks`` check has no verdict on this layout. The flow's own
-  figures above put every top register within 62.5 ps of the mean.
-* The top's floorplan check, the congestion map and the timing report of
-  ``6_detail_place`` were not redone for this run.
+On top 7 (kept for the record):
+
+* The top's tree was balanced against the bank views of 09:25; top 9 on are
+  balanced against the views of the partitions in use.
+* 60 router violations, 15 slew misses, and ``scan_out[11]`` 19.6 ps short
+  of hold; top 9 on buffer that port and rebuild the scan enable tree.
+
+On top 11:
+
+* The long issue nets still have no layer range or non-default rule of their
+  own; the leg to a north bank rests on the router's choice of layers.
+* The 257 router violations west of the multiplexer's region were not
+  mended. Two placement changes there failed at global route, and an RTL
+  change (separate west and east issue multiplexers) would need a reason
+  under the RTL freeze; this report is one.
+* The congestion map and the timing report of ``6_detail_place`` were not
+  redrawn for top 11; the floorplan check passed on it.

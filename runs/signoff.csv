@@ -3,31 +3,31 @@ amo_bank,bench_latency_cycles,7
 amo_bank,bench_retired_per_kcycle,1000
 amo_bank,bench_sameline_per_kcycle,1000
 amo_bank,bench_wake_cycles,6
-amo_bank,cell_area_um2,3299.45
+amo_bank,cell_area_um2,3328.53
 amo_bank,core_area_um2,14741.5
 amo_bank,die_area_um2,17021.8
 amo_bank,excepted_endpoints,0
 amo_bank,exceptions,2
-amo_bank,hold_slack_ns,0.0113
+amo_bank,hold_slack_ns,0.009029
 amo_bank,period_ns,1.25
-amo_bank,power_mw,26.6875
-amo_bank,setup_slack_ns,0.010757
+amo_bank,power_mw,26.7951
+amo_bank,setup_slack_ns,0.014402
 amo_bank,synth_cells,15396
 amo_bank,timed_endpoints,24066
-amo_bank,wire_length_um,289328
+amo_bank,wire_length_um,291112
 amo_order,bench_latency_cycles,7
 amo_order,bench_retired_per_kcycle,1000
 amo_order,bench_sameline_per_kcycle,1000
 amo_order,bench_wake_cycles,6
-amo_order,cell_area_um2,1744.7
+amo_order,cell_area_um2,1758.63
 amo_order,core_area_um2,18103.5
 amo_order,die_area_um2,18722.1
 amo_order,excepted_endpoints,0
 amo_order,exceptions,2
-amo_order,hold_slack_ns,0.014004
+amo_order,hold_slack_ns,0.013192
 amo_order,period_ns,1.25
-amo_order,power_mw,33.3041
-amo_order,setup_slack_ns,0.052371
+amo_order,power_mw,33.3091
+amo_order,setup_slack_ns,0.052504
 amo_order,synth_cells,7137
 amo_order,timed_endpoints,11570
-amo_order,wire_length_um,503822
+amo_order,wire_length_um,502722

@@ -47,3 +47,30 @@ Not checked by the run: the fakeram macros have no layout on this machine, so
 DRC and LVS take them as black boxes by their LEF pins, and their power and
 the IR drop rest on the Liberty and the specification's macro power, so both
 are estimates.
+
+Order 8
+-------
+
+Order 8 is the ordering partition rebuilt with its port buffers held through
+hold repair (``ada17be``). The flow's later changes (stage keys, the repair
+stage's clock leaf copies, the constraints read again on extracted wires
+where a level asks for it, the GDS without time stamps) rebuild it to
+byte-identical DEF, GDS, netlist and timing views: its repair found no
+register clock pin over 75 ps. The whole
+sign-off run on that layout (``make signoff-amo_order
+SIGNOFF_RECORD=--record``, four cores, 2,159 s) passed again, and its
+figures are the ones now in ``signoff.csv``:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1266 s
+   PASS  slack        36 of 36 items passed, 1266 s
+   PASS  clocks       10 of 10 items passed, 2043 s
+   PASS  drc          3 of 3 items passed, 2133 s
+   PASS  mutants      2 of 2 items passed, 2159 s
+   figures: ... cell_area_um2=1758.6 ... power_mw=33.309 period_ns=1.25 setup_slack_ns=0.052504 hold_slack_ns=0.013192
+   SIGNOFF PASS amo_order: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Port registers lie within 14.8 ps of the mean clock, typical-corner clock
+slew is 44.4 ps at most, static IR drop 0.42%, and lines and branches are
+covered 100% (72 of 72, 24 of 24).

@@ -273,3 +273,53 @@ the utilization of the core. The inputs are the working tree on top of
      - cut
      -
      - detailed route rose from 185 to 296 violations
+   * - bank 11
+     - port buffers held through hold repair, routes from -30 ps
+     - ``final``
+     - 4.4
+     - 0
+     - 8.5
+     - 0
+     - 0
+     - 3,350
+     - sign-off fails clocks: 169 ps clock slew at TT, a port register 77 ps late
+   * - bank 12
+     - clock nets on M4 to M6, copies of far clock leaves
+     - ``final``
+     - 6.5
+     - 0
+     - 12.9
+     - 0
+     - 0
+     - 3,329 (57.2%)
+     - SIGNOFF PASS, setup +14.4 ps, hold +9.0 ps
+   * - order 8
+     - the rebuilt flow (keys, held port buffers)
+     - ``final``
+     - 41.8
+     - 0
+     - 13.3
+     - 0
+     - 0
+     - 1,880 (51.1%)
+     - SIGNOFF PASS; DEF, GDS and views byte-identical through later flow changes
+   * - top 9
+     - partition ports buffered, scan enable tree of BUFx12 with trunks
+     - ``8_global_route``
+     - -49.0
+     - -
+     - 14.0
+     - 0
+     - 785
+     - -
+     - port buffers beside the multiplexer's west edge; taken to GDS with 347 violations
+   * - top 10
+     - south port buffers in a band at the south edge
+     - ``final``
+     - 89.5
+     - 0
+     - -2.2
+     - 0
+     - 257
+     - 48,786 cells
+     - 248 violations at the multiplexer's west edge; 6 scan enable slews
