@@ -31,3 +31,20 @@ amo_order,setup_slack_ns,0.052504
 amo_order,synth_cells,7137
 amo_order,timed_endpoints,11570
 amo_order,wire_length_um,502722
+amo_slice,bench_latency_cycles,7
+amo_slice,bench_retired_per_kcycle,1000
+amo_slice,bench_sameline_per_kcycle,1000
+amo_slice,bench_wake_cycles,6
+amo_slice,cell_area_um2,5220.03
+amo_slice,core_area_um2,133837
+amo_slice,die_area_um2,135566
+amo_slice,excepted_endpoints,324
+amo_slice,exceptions,14
+amo_slice,hold_slack_ns,-0.002515
+amo_slice,max_delays_ns,11.25
+amo_slice,period_ns,1.25
+amo_slice,power_mw,168.668
+amo_slice,setup_slack_ns,0.082132
+amo_slice,synth_cells,12120
+amo_slice,timed_endpoints,28252
+amo_slice,wire_length_um,995100
