@@ -10,7 +10,7 @@ in ASAP7 in three levels: the top `amo_slice`, four instances of the bank
 partition `amo_bank`, and the ordering partition `amo_order`, with 26 SRAM
 macros.
 
-![Top level routed (layout top 11): the four banks and the ordering partition as blocks, the issue bus over the south banks on M7](doc/images/amo_slice.png)
+![Top level routed (layout top 11): the four banks and the ordering partition as blocks, and the issue bus drawn over the south banks](doc/images/amo_slice.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with the port and register
 interface in [doc/interface.rst](doc/interface.rst); the review findings and
