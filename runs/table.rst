@@ -323,3 +323,13 @@ the utilization of the core. The inputs are the working tree on top of
      - 257
      - 48,786 cells
      - 248 violations at the multiplexer's west edge; 6 scan enable slews
+   * - top 11
+     - top 10 with the buffered ports' nets renamed, same net order
+     - ``final``
+     - 89.5
+     - 0
+     - -2.2
+     - 0
+     - 257
+     - 48,786 cells
+     - whole sign-off run fails: routing, LVS, DRC, electrical, one hold path, IR drop
