@@ -188,9 +188,46 @@ The project's own checks
      - written for every level; the top has 149 pins north, 576 east, 1,220
        south and 576 west, and every pin touches one edge
 
+Rebuild from a clean checkout
+-----------------------------
+
+``make layout`` on a fresh clone of ``b418a93`` (its later commits change
+documents only) built every level from the committed files in about
+40 minutes, and its final DEF, netlist and GDS are byte for byte the ones
+that the three whole sign-off runs judged:
+
+.. list-table:: sha256, first 20 hex digits
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - File
+     - Clean clone
+     - Signed-off build
+   * - ``amo_bank/final.def``
+     - 7a06fb490f581a3e0a1b
+     - 7a06fb490f581a3e0a1b
+   * - ``amo_bank/final.gds``
+     - fd1020417a554d75fe42
+     - fd1020417a554d75fe42
+   * - ``amo_order/final.def``
+     - 850388b5910868e7bd68
+     - 850388b5910868e7bd68
+   * - ``amo_order/final.gds``
+     - dce669537f540dc08c60
+     - dce669537f540dc08c60
+   * - ``amo_slice/final.def``
+     - 354e73ae1ce730237921
+     - 354e73ae1ce730237921
+   * - ``amo_slice/final.v``
+     - 905b07fd43a1d2a4be3c
+     - 905b07fd43a1d2a4be3c
+   * - ``amo_slice/final.gds``
+     - 3b62f4c2b7b8dc9995af
+     - 3b62f4c2b7b8dc9995af
+
 Not run
 -------
 
-* ``make signoff`` as one command from a clean checkout. Each of its parts
-  ran on this build folder: the layout of every level through the stage keys,
-  the views, the three whole sign-off runs and the own checks above.
+* ``make signoff`` as one command from a clean checkout. Its layout part ran
+  so (above); its sign-off runs and own checks ran on this build folder,
+  whose layouts are the same files.
