@@ -59,13 +59,13 @@ figures in [runs/signoff.csv](runs/signoff.csv).
 | partition utilization (cells and macros over the core) | start at 54% | bank 57.2%, ordering partition 51.1% routed | `make figures` |
 | plain channels | at most 12 um | 11.52 um | floorplan |
 | outline | 2:1, long side south | 520.704 x 260.352 um, frozen | floorplan |
-| cells | about 113,000 placed | 83,211 synthesized; 146,860 placed (top 45,724, bank 21,617 four times, ordering partition 14,668; fill and taps left out) | [runs/synth_first.rst](runs/synth_first.rst) |
+| cells | about 113,000 placed | 83,211 synthesized; 146,860 placed (top 45,724, bank 21,617 four times, ordering partition 14,668; fill and taps left out) | [runs/synth_first.rst](runs/synth_first.rst); `make figures` on the final layouts |
 | DRC and router violations | none | 0 and 0 at both partitions; top 41 DRC markers in 287 of 1,431 windows sampled, 301 router rule violations, 95 shorts | whole sign-off runs |
 
 Open items, in the order they block sign-off:
 
-* The top's routing: detailed routing leaves about 260 violations at the
-  west edge of the issue multiplexer's region, where about 700 issue nets
+* The top's routing: sign-off counts 301 rule violations, 241 of them at
+  the west edge of the issue multiplexer's region, where about 700 issue nets
   leave it westwards and the request data comes in, and sign-off's LVS finds
   95 shorts there. Placement changes at that edge (padding, a lane free of
   cells) failed at global route, and a reroute of the nets at the markers
