@@ -3,8 +3,9 @@ Biyar-AMO design review
 
 The slice plan was reviewed against the statement of work before any design
 work. A second review of the revised plan found five more cases (DR-15 to
-DR-19). Each
-finding below has a failing case worked through the plan, and the plan was
+DR-19). A split of the issue multiplexer proposed after the RTL freeze was
+reviewed the same way, against the statement of work and the changed plan
+alone (DR-22 to DR-26). Each finding below has a failing case worked through the plan, and the plan was
 changed for every one that needed it. The covering column names the
 testbench runs (``scripts/run_bench.sh``), protocol models (``model/``) and
 flow runs (``runs/``) that show the fix. The result column gives what has run
@@ -245,3 +246,55 @@ and its outcome, and "planned" stands where nothing has run yet.
      - top placement; testbench (all runs, same figures); pipeline model and a
        proof of the request unit that the hold is never kept a second cycle
      - Top placement at +183.5 ps. All runs pass with latency 7 and wake 6.
+   * - DR-22
+     - After the freeze the issue bus was to be split into a west and an east
+       copy. Between the two multiplexers the input buffer's payload still
+       runs east and the reissue payload west, 1,344 nets across one cut, and
+       each multiplexer takes one of them in at its edge, so the split moves
+       the failing edge rather than removing it.
+     - serious
+     - The split was built and placed three ways, and every placement routed
+       globally worse than the single multiplexer, so it was not kept. The
+       request pins moved east of the reissue pins instead, so that the input
+       buffer's payload no longer crosses the west column's outgoing bus.
+     - three top trials of the split and the top with the moved pins, to
+       global route (runs, Issue multiplexer split)
+     - The split failed at global route in all three. With the moved pins the
+       first pass left 9 gcell edges short (26 before) and the rerouting rounds
+       none.
+   * - DR-23
+     - The plan's strip budget took the input buffer's payload as 620 bits. It
+       is 669 bits, and both payloads across one cut need about 61 um of strip
+       at 60% use of M4 and M6.
+     - moderate
+     - Figures corrected. The strip is judged by the router's congestion
+       report and the nets across each cut.
+     - top layout runs, congestion report and cut counts
+     - Cut counts in the plan, section Request pins after the freeze.
+   * - DR-24
+     - The split plan's flip-flop counts (2,151 in the strip, 2,776 in
+       ``u_request``) left out the second hold register.
+     - minor
+     - None needed, since the split was not kept. Synthesis of the split gave
+       14,864 cells and 4,424 flip-flops against 12,125 and 3,747.
+     - synthesis of the split RTL
+     - Counted.
+   * - DR-25
+     - The two hold registers of the split do not hold the same value at
+       power-up or after scan, and synthesis could merge two registers with the
+       same inputs.
+     - minor
+     - None needed, since the split was not kept. In the split RTL assertions
+       checked that the copies agree whenever the hold is valid, and synthesis
+       kept both copies under their names.
+     - testbench and sign-off function checks on the split RTL
+     - All ten testbench runs passed, and the assertions fired on a broken
+       copy.
+   * - DR-26
+     - The plan placed reissue pins up to x = 312 um, beyond the ordering
+       partition's east edge.
+     - minor
+     - The text gives the pins (x = 254 to 308 um) and the old region
+       (250 to 312 um) apart.
+     - none needed
+     - Corrected.

@@ -451,7 +451,8 @@ freeze (statement of work, section Requirements).
      - AHB, clocks, resets and scan, about the centre
    * - south
      - 1,220
-     - request pins (689) west of centre, response pins (531) under the
+     - request pins (689) east of the reissue pins (moved after the freeze,
+       section Request pins after the freeze), response pins (531) under the
        ordering partition
    * - west
      - 576
@@ -758,7 +759,48 @@ runs that followed closed timing without them:
   (98.496 um) routes clean with +41.8 ps of setup;
 * separate issue multiplexers for the west and the east bank column in
   ``u_request``. The multiplexer placed under the reissue pins met setup at
-  global route (Top to GDS, in the runs folder).
+  global route (Top to GDS, in the runs folder). Its region's edge did not
+  route clean, and the split was tried after the freeze and not kept (section
+  Request pins after the freeze).
+
+Request pins after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top with one multiplexer region under the ordering partition's reissue
+pins (x = 250 to 312 um, the pins at 254 to 308 um) ended detailed routing
+with 301 rule violations, 241 of them at x = 238 to 252 um, the region's west
+edge. The routed wires show why. A vertical cut through the south strip
+(y = 1.08 to 40.1 um) at x = 245 um is crossed horizontally by 1,848 nets
+(760 of them on M2, 669 on M4 and 424 on M6, a few on two layers), against
+1,438 at x = 230 um and 1,161 at x = 280 um. Two streams met at that edge in
+opposite directions: the issue bus to the west column (675 bits, which repair
+splits into a branch for each bank) left the region westwards, and the input
+buffer's payload (669 bits) came in from the request pins, which all lay west
+of the middle. The strip has 810 M4 tracks and 608 M6 tracks over that
+height, and M4 carried 711 wires across x = 252 um.
+
+Two cures were weighed. Separate multiplexers for the two columns, each under
+its south bank's issue pins, take the bank branches out of the cut but still
+send both payloads across the strip under the ordering partition, 669 + 675
+= 1,344 nets, and each multiplexer takes one of them in at its edge. The
+split was reviewed (design review, DR-22 to DR-26), built and placed three
+ways, and every placement routed globally worse than the single multiplexer
+(runs folder, Issue multiplexer split). The RTL was therefore left as frozen.
+
+The request pins were moved instead, to the south edge east of the reissue
+pins (x = 314 to 494 um). The input buffer then stands east of the
+multiplexer, and its payload comes in across the east edge, which only the
+branch to the south-east bank leaves, since the north-east bank's branch
+turns up the channel at the ordering partition's edge. The west edge carries
+the two west branches alone. The first pass of global routing with the
+moved pins left 9 gcell edges short of tracks (26 before), its rerouting
+rounds left none, and a first detailed routing left 62
+faults, all on M6, V5 and V6 within 0.1 um of the south banks' issue pins.
+Those pins are on M5 at a 0.144 um pitch. M6 is now kept out of a 1 um band
+under the whole south edge of both south banks, so that every wire reaches
+its pin on M5 from an M4 track and the branches to the north banks step up
+to M7 below the band. The top then routed in detail with no fault (runs
+folder, Issue multiplexer split and request pins).
 
 The outline follows from the partitions at 54% utilization, the 11.52 um
 channels (the widest on the placement grid within 12 um) and the top's bands

@@ -55,23 +55,51 @@ foreach box $row_channels {
   create_blockage -region $box -soft
 }
 
+# Keep M6 out from under the south banks
+# The banks' issue pins are on M5 at a 0.144 um pitch along their south
+# edges, and the branches to the north banks leave the strip there upwards
+# on M7. Wires that stepped through M6 within 0.1 um of that edge left 62
+# end-of-line, cut and spacing faults on M6, V5 and V6 (top trial after the
+# request pins moved east), and 22 stayed at the north branches' via stacks
+# beside the pins when only the pins' span was kept free. Without M6 under
+# the whole edge, each wire reaches its pin on M5 from an M4 track, and the
+# north branches step up to M7 below the band.
+set tech [ord::get_db_tech]
+set m6 [$tech findLayer M6]
+set m6_band [expr {round($SOUTH_BANK_M6_BAND * $dbu)}]
+foreach bank [list [lindex $banks 1] [lindex $banks 3]] {
+  set box [$bank getBBox]
+  odb::dbObstruction_create $block $m6 [$box xMin] [expr {[$box yMin] - $m6_band}] [$box xMax] [$box yMin]
+}
+
 # Place the ring ports across the north band, bit for bit level
 set band [list [expr {$top + $MACRO_HALO}] [expr {$DIE_HEIGHT - $CORE_MARGIN}]]
 place_pin_group ring_in* left $band $PIN_LAYERS_HORIZONTAL 1
 place_pin_group ring_out* right $band $PIN_LAYERS_HORIZONTAL 1
 
 # Place responses right under the ordering partition's own response pins,
-# so that they drop straight down, and requests west of the middle
+# so that they drop straight down
 set response_x {}
+set reissue_x {}
 foreach iterm [$order getITerms] {
-  if {[string match rsp_* [[$iterm getMTerm] getName]]} {
-    lassign [$iterm getAvgXY] ok x y
-    lappend response_x [expr {$x / double($dbu)}]
+  lassign [$iterm getAvgXY] ok x y
+  switch -glob [[$iterm getMTerm] getName] {
+    rsp_* {lappend response_x [expr {$x / double($dbu)}]}
+    reissue_* {lappend reissue_x [expr {$x / double($dbu)}]}
   }
 }
 set response_span [list [tcl::mathfunc::min {*}$response_x] [tcl::mathfunc::max {*}$response_x]]
 place_pin_group rsp_* bottom $response_span $PIN_LAYERS_VERTICAL
-place_pin_group req_* bottom [list [expr {$west + 20}] [expr {$middle - 2}]] $PIN_LAYERS_VERTICAL
+
+# Place requests east of the reissue pins
+# The issue multiplexer stands under the reissue pins, and its bus to the
+# west column leaves it westwards in two branches, one for each bank. With
+# the requests west of the middle, the input buffer's payload came in across
+# that same edge, and the cut there carried 1,848 nets (layout top 11). East
+# of the multiplexer only the branch to the south-east bank leaves, since the
+# north-east bank's branch turns up the channel at the partition's edge.
+set request_west [expr {[tcl::mathfunc::max {*}$reissue_x] + $REQUEST_PIN_GAP}]
+place_pin_group req_* bottom [list $request_west [expr {$request_west + $REQUEST_PIN_SPAN}]] $PIN_LAYERS_VERTICAL
 
 # Place the fabric port, clocks, resets and scan on the north edge, the core clock in the middle
 set centre [expr {$DIE_WIDTH / 2}]

@@ -30,6 +30,13 @@ set PIN_SIDES {
   hresetn      top
   scan_*       top
 }
+# The request pins start this far east of the last reissue pin and spread
+# over this width, about the pitch they had west of the middle.
+set REQUEST_PIN_GAP 6
+set REQUEST_PIN_SPAN 180
+# M6 is kept out of a band this tall under the south banks
+# (floorplan_amo_slice.tcl).
+set SOUTH_BANK_M6_BAND 1.0
 set PIN_LAYERS_HORIZONTAL {M4 M6}
 set PIN_LAYERS_VERTICAL {M5 M7}
 set RING_FRACTIONS {0.333 0.667}
