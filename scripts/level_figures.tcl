@@ -75,7 +75,7 @@ if {[file exists $spef] && [file mtime $spef] > [file mtime [file join $build_di
   read_spef $spef
 } else {
   set spef "extracted here"
-  extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+  extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patterns.rules]
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
