@@ -333,3 +333,63 @@ the utilization of the core. The inputs are the working tree on top of
      - 257
      - 48,786 cells
      - whole sign-off run fails: routing, LVS, DRC, electrical, one hold path, IR drop
+   * - split 1
+     - split issue multiplexer, regions in the upper strip
+     - ``8_global_route``
+     - 2.2 after the tree
+     - 0
+     - -
+     - 26
+     - -
+     - -
+     - global route stopped (GRT-0232); split not kept (Issue multiplexer split and request pins)
+   * - split 2
+     - split issue multiplexer, full-height regions
+     - ``8_global_route``
+     - 67.4 after the tree
+     - 0
+     - -
+     - 7,016
+     - -
+     - -
+     - global route stopped (GRT-0116)
+   * - split 3
+     - split issue multiplexer, no regions
+     - ``8_global_route``
+     - 32.8 after the tree
+     - 0
+     - -
+     - 172
+     - -
+     - -
+     - stopped after 19 rounds, worse than top 11 at the same round
+   * - top 12
+     - request pins east of the reissue pins
+     - ``8_route``
+     - 10.1
+     - 0
+     - 15.0
+     - 0
+     - 62
+     - -
+     - first pass 9 short edges, none after rerouting; faults at the south banks' issue pins
+   * - top 13
+     - M6 kept from under the south banks' issue pins
+     - ``final``
+     - 51.0
+     - 0
+     - 8.6
+     - 0
+     - 22
+     - -
+     - faults beside the pins' span at the north branches' via stacks
+   * - top 14
+     - M6 kept from under the whole south edge of the south banks
+     - ``final``
+     - 4.8
+     - 0
+     - 12.9
+     - 0
+     - 0
+     - 5,475 (69.0%), 50,490 cells
+     - first pass 1 short edge, none after rerouting; routes clean
