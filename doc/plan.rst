@@ -578,17 +578,271 @@ Power
 -----
 
 The partitions have M1 and M2 rails, M5 and M6 straps and their supply pins
-on M6. The top has M7 straps onto the partitions' M6 pins and an M8 and M9
-mesh, and its bumps are given to sign-off as the power sources.
+on M6. The top joins those pins from M7 straps and from a spine of M7 straps
+over the middle of each partition, and brings the supply to them on an M8 and
+M9 mesh that the chip's bumps feed. Sign-off takes the bumps as its power
+sources.
 
 The static drop budget of 2.5% per rail (statement of work, section
 Requirements) is shared out as 1.75% at the top and 0.75% inside each
 partition, since the drops of the two levels add. At the nominal 0.7 V supply
-that is 12.3 mV and 5.3 mV.
+that is 12.3 mV and 5.3 mV. ``scripts/ir_levels.py`` reads the sign-off runs
+of the three levels, adds the top's drop at each partition instance to that
+partition's own worst drop, and fails if either limit is passed.
+
+Currents
+~~~~~~~~
 
 At full load the SRAMs take 10.8 mW in each bank and 13.3 mW in the ordering
-partition, 56.5 mW in all. The logic's power is taken from the activity of
-the sustained workload run and is to be filled in from it.
+partition, 56.5 mW in all. The power below is that of the sustained workload,
+from the sign-off run of layout top 11 and the partitions' own runs.
+
+.. list-table:: Supply current at 0.7 V
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part
+     - Power
+     - Current
+     - Pin rows a net
+   * - each bank (``u_bank0`` to ``u_bank3``)
+     - 26.8 mW
+     - 38.3 mA
+     - 16 VDD, 17 VSS
+   * - ordering partition (``u_order``)
+     - 33.3 mW
+     - 47.6 mA
+     - 35
+   * - the top's own cells
+     - 28.2 mW
+     - 40.3 mA
+     -
+   * - slice
+     - 168.7 mW
+     - 241 mA
+     -
+
+Sign-off draws the whole current of a partition at one point, the middle of
+its M6 pin rows, and each row carries its share there along its own 0.288 um
+of metal. In a bank that is about 2.4 mA a row. The top must therefore reach
+the middle of the rows. How the current spreads inside a partition is judged
+by the partition's own run, which feeds it over its pins.
+
+Resistances
+~~~~~~~~~~~
+
+Sign-off sets 0.38 ohm a square on M6, 0.401 on M7 to M9, 8.2 ohm a cut on V6
+and V7, and 6.3 on V8. The parts of the path from a bump to a partition's pin
+row then have these resistances.
+
+.. list-table:: Resistance of each part of the path (first grid in parentheses)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Part
+     - Shape
+     - Resistance
+   * - partition pin row on M6
+     - 0.288 um wide
+     - 1.32 ohm/um
+   * - join of a pin row to an M7 strap (V6)
+     - 21 cuts (6)
+     - 0.39 ohm (1.37)
+   * - M7 strap
+     - 0.544 um wide
+     - 0.74 ohm/um
+   * - crossing of an M7 and an M8 strap (V7)
+     - 182 cuts (147)
+     - 0.045 ohm (0.056)
+   * - M8 or M9 strap
+     - 2.0 um wide (1.6)
+     - 0.20 ohm/um (0.25)
+   * - crossing of an M8 and an M9 strap (V8)
+     - 306 cuts (196)
+     - 0.021 ohm (0.032)
+   * - M8 or M9 mesh of one net
+     - a strap every 6 um (21.6)
+     - 1.2 ohm a square (5.4)
+
+Drop of the first grid
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first grid had M7 straps of 0.544 um every 10.8 um, M8 and M9 straps of
+1.6 um every 21.6 um, and joins of 6 cuts. Layout top 11 read 2.46% (17.2 mV)
+on VDD and 2.36% on VSS at ``u_bank0``, with every M9 strap fed over its full
+length. The share of each level was found by rerunning that analysis with the
+levels made ideal one after the other, from M9 down.
+
+.. list-table:: Drop at u_bank0 on VDD, first grid, layout top 11
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Level
+     - Drop
+     - Share
+   * - M8 to M9 joins (V8)
+     - 0.2 mV
+     - 1%
+   * - M8 straps
+     - 2.9 mV
+     - 17%
+   * - M7 to M8 joins (V7)
+     - 0.3 mV
+     - 1%
+   * - M7 straps
+     - 3.8 mV
+     - 22%
+   * - M6 to M7 joins (V6)
+     - 1.5 mV
+     - 9%
+   * - the bank's M6 pin rows
+     - 8.5 mV
+     - 49%
+   * - total
+     - 17.2 mV
+     - 100%
+
+Half the drop lay in the bank's own pin rows. The nearest joins stood 5.0 and
+5.8 um from the middle of each row, which is 6.6 and 7.7 ohm of row, and the
+rows next to an M8 strap carried up to 3.4 mA. The M7 straps carried the
+current up to 10.8 um from the M8 straps, which were 21.6 um apart. The
+sources were also kinder than the chip, which feeds M9 only under its bumps.
+
+Top grid
+~~~~~~~~
+
+.. list-table:: Top grid
+   :header-rows: 1
+   :widths: 14 26 14 20 26
+
+   * - Layer
+     - Straps
+     - Width
+     - Pitch a net
+     - Where
+   * - M7
+     - VDD and VSS pairs
+     - 0.544 um
+     - 10.8 um
+     - the whole die, as before
+   * - M7 spine
+     - a VSS and a VDD strap 0.768 um apart
+     - 0.544 um
+     - one strap
+     - over the middle of each partition's pins
+   * - M8
+     - VSS, then VDD 3 um further
+     - 2.0 um
+     - 6.0 um
+     - the whole die
+   * - M9
+     - VSS, then VDD 3 um further
+     - 2.0 um
+     - 6.0 um
+     - the whole die
+
+The spine's two straps stand on either side of an M7 track 95.312 um from a
+bank's west edge and 49.232 um from the ordering partition's, within 0.04 um
+of the middle of their pins. Each pin row meets a strap of its own net
+0.384 um from its middle, which is 0.51 ohm of row instead of 6.6 and 7.7.
+A second pair of straps, 1.152 um from the middle, took only 0.07% off the
+drop in the probe below for twice the width, and is left out. Every crossing
+of a pin row with an M7 strap of its net is joined by 21 cuts at a pitch of
+0.078 by 0.08 um, which keeps the deck's V6 spacing of 45 nm. A bank has 304
+joins on VDD and 323 on VSS (the first grid had 288 and 306), and the
+ordering partition 350 on each net.
+
+M8 and M9 carry only supply at the top, so the strength is put there. At
+2.0 um every 6 um each layer is 1.2 ohm a square for each net, 2.0 um being
+the widest strap the deck allows, and an M8 strap of each net crosses the
+spine within 3 um of every pin row. The M8 offset leaves a gap at the
+partitions' south edge, so that no M7 strap of a partition reaches into the
+south strip.
+
+The regular M7 straps keep their pitch, and the strip's M7 is unchanged. The
+spines (x = 103.3 to 104.6, 259.4 to 260.7 and 415.5 to 416.8 um) lie outside
+the issue bus columns over the south banks (x = 110 to 200 and 320 to 410 um).
+In layout top 11, 12 signal nets used M7 in the west spine's band over the
+banks and 15 in the east one's, and none over the ordering partition.
+
+Bumps
+~~~~~
+
+The chip feeds the slice from bumps 54 um apart on each rail, with 16 um
+pads. VDD bumps stand at x = 49.95 + 54i and y = 29.628 + 54j um and VSS bumps
+27 um further in both, so the nearest bumps of the two rails are 38.2 um
+apart. Only bumps whose pad lies wholly on the slice are counted, 45 on VDD
+and 40 on VSS. A pad is centred on a crossing of an M8 and an M9 strap of its
+net and covers three M9 straps of its net over 16 um. Sign-off takes that
+strap area as the source, as eight 2 um squares on each strap, listed under
+``[power]`` in ``signoff/amo_slice.toml``. The package and the pads' own
+resistance are left out. If the chip moves the bump array, you must move the
+mesh offsets in ``flow/settings/amo_slice.tcl`` and the source points
+together.
+
+Expected drop
+~~~~~~~~~~~~~
+
+The figures below are an estimate from a probe of the power stage's grid, not
+a sign-off result. The probe sets sign-off's resistances, the partitions'
+power from their own runs, the powers of the top's cells of layout top 11 at
+their places there, and the bumps above, and runs the same analysis. On the
+first grid with every M9 strap fed it reads sign-off's 17.2 mV at
+``u_bank0``. The own drops are those of the partitions' sign-off runs.
+
+.. list-table:: Estimated drop in percent of 0.7 V
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Instance
+     - VDD top
+     - VDD own
+     - VDD sum
+     - VSS top
+     - VSS own
+     - VSS sum
+   * - ``u_bank0``
+     - 0.51
+     - 0.21
+     - 0.72
+     - 0.88
+     - 0.21
+     - 1.09
+   * - ``u_bank1``
+     - 0.56
+     - 0.21
+     - 0.77
+     - 0.91
+     - 0.21
+     - 1.11
+   * - ``u_bank2``
+     - 0.72
+     - 0.21
+     - 0.93
+     - 0.75
+     - 0.21
+     - 0.95
+   * - ``u_bank3``
+     - 0.73
+     - 0.21
+     - 0.94
+     - 0.77
+     - 0.21
+     - 0.97
+   * - ``u_order``
+     - 0.30
+     - 0.41
+     - 0.71
+     - 0.56
+     - 0.42
+     - 0.98
+
+The worst of the top's own cells is 0.52% on VDD and 0.73% on VSS, in the
+south strip. The worst instance, ``u_bank1`` on VSS at 6.4 mV, splits into
+1.5 mV on M9, 2.6 mV on M8 and its joins, 0.6 mV on M7 and its joins, 0.7 mV
+in the V6 joins and 1.0 mV in the bank's pin rows. With the bump array moved
+24 um in x and in y the worst is 0.93%. The estimate leaves about 0.8 points
+of the top's 1.75% for what the final layout changes.
 
 
 Timing

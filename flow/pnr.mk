@@ -310,6 +310,60 @@ flat-timing: $(foreach level,$(PNR_PARTITIONS) $(FLAT_TOP),$(FLAT_DIR)/$(level)/
 	  sed -n '/^flat_timing: $(FLAT_TOP) /,$$p' $$log; \
 	done; done
 
+# Drop of the top at each partition, added to the partition's own
+# Both read the sign-off runs' IR results; the cases edit a copy of the top's
+# voltage files, and the script must stop on each.
+IR_LEVELS_CASES := $(wildcard tests/cases/ir_levels_*.sed)
+IR_LEVELS_DIR   ?= $(PNR_BUILD)/ir_levels
+IR_LEVELS_TOP   ?= $(PNR_BUILD)/signoff/amo_slice/ir
+
+.PHONY: ir-levels ir-levels-cases
+ir-levels:
+	@$(PYTHON_EXE) scripts/ir_levels.py --signoff $(PNR_BUILD)/signoff
+
+ir-levels-cases: scripts/ir_levels.py $(IR_LEVELS_CASES)
+	@for case in $(IR_LEVELS_CASES); do \
+	  folder=$(IR_LEVELS_DIR)/$$(basename $$case .sed); mkdir -p $$folder; changed=0; \
+	  for rail in VDD VSS; do \
+	    sed -f $$case $(IR_LEVELS_TOP)/$$rail.voltage.csv > $$folder/$$rail.voltage.csv || exit 1; \
+	    cmp -s $(IR_LEVELS_TOP)/$$rail.voltage.csv $$folder/$$rail.voltage.csv || changed=1; \
+	  done; \
+	  [ $$changed = 1 ] || { echo "ir_levels case $$case changes nothing"; exit 1; }; \
+	  echo "ir_levels case $$case"; \
+	  if $(PYTHON_EXE) scripts/ir_levels.py --top-ir $$folder > $$folder/case.log 2>&1; then \
+	    echo "  the script passed a bad input, see $$folder/case.log"; exit 1; \
+	  fi; \
+	  grep FAIL $$folder/case.log | sed 's/^/  /'; \
+	done
+
+# Partition port budgets at the routed top, mode func at SS
+# Each case is a copy of the budgets that the top misses, and must add a
+# finding to those of the plain run.
+PARTITION_BUDGET_CASES := $(wildcard tests/cases/partition_budgets_*.sdc)
+
+.PHONY: partition-budgets partition-budgets-cases
+partition-budgets:
+	@test -f $(PNR_BUILD)/amo_slice/final.odb || { echo "partition_budgets: no routed top"; exit 1; }
+	@mkdir -p $(PNR_BUILD)/amo_slice/logs
+	@$(call pnr_env,amo_slice) $(PNR) scripts/partition_budgets.tcl > $(PNR_BUILD)/amo_slice/logs/partition_budgets.log 2>&1; \
+	  status=$$?; grep -E '^partition_budgets: |^  [a-z]' $(PNR_BUILD)/amo_slice/logs/partition_budgets.log; exit $$status
+
+partition-budgets-cases:
+	@test -f $(PNR_BUILD)/amo_slice/final.odb || { echo "partition_budgets: no routed top"; exit 1; }
+	@mkdir -p $(PNR_BUILD)/amo_slice/logs
+	@logs=$(PNR_BUILD)/amo_slice/logs; \
+	  $(call pnr_env,amo_slice) $(PNR) scripts/partition_budgets.tcl > $$logs/partition_budgets.log 2>&1; \
+	  grep '^partition_budgets: FAIL ' $$logs/partition_budgets.log > $$logs/partition_budgets.fail; \
+	  for case in $(PARTITION_BUDGET_CASES); do \
+	    log=$$logs/$$(basename $$case .sdc).log; \
+	    echo "partition_budgets case $$case"; \
+	    if env $(call pnr_env,amo_slice) BUDGETS=$$case $(PNR) scripts/partition_budgets.tcl > $$log 2>&1; then \
+	      echo "  the check passed a bad input, see $$log"; exit 1; \
+	    fi; \
+	    grep '^partition_budgets: FAIL ' $$log | grep -vxF -f $$logs/partition_budgets.fail \
+	      || { echo "  the check found nothing beyond the layout's own misses, see $$log"; exit 1; }; \
+	  done
+
 # Cell share, utilization and clock figures of each routed level
 .PHONY: figures figures-cases $(addprefix figures-,$(PNR_LEVELS))
 figures: $(addprefix figures-,$(PNR_LEVELS))

@@ -22,18 +22,27 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Add the top's mesh above the partitions
 if {[llength $HARD_BLOCKS] > 0} {
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $M7_STRAP_PITCH -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $MESH_PITCH -offset 4.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $MESH_PITCH -offset 4.0
+  set mesh_spacing [expr {$MESH_PITCH / 2 - $MESH_WIDTH}]
+  add_pdn_stripe -grid core -layer M8 -width $MESH_WIDTH -spacing $mesh_spacing -pitch $MESH_PITCH \
+    -offset $M8_MESH_OFFSET
+  add_pdn_stripe -grid core -layer M9 -width $MESH_WIDTH -spacing $mesh_spacing -pitch $MESH_PITCH \
+    -offset $M9_MESH_OFFSET
   # The deck wants wider via spacing above M6 than pdngen draws by default.
-  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $V6_CUT_PITCH
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-  # Join each partition's M6 pins to the M7 straps
-  define_pdn_grid -name blocks -voltage_domains CORE -macro -cells $HARD_BLOCKS -halo {0 0 0 0}
-  add_pdn_stripe -grid blocks -layer M7 -width 0.544 -spacing 0.544 -pitch $M7_STRAP_PITCH -offset 2.0
-  add_pdn_connect -grid blocks -layers {M6 M7} -cut_pitch {0.34 0.08}
-  add_pdn_connect -grid blocks -layers {M7 M8}
+  # Join each partition's M6 pins to the M7 straps and to its spine
+  foreach master $HARD_BLOCKS {
+    set middle [dict get $SPINE_MIDDLES $master]
+    define_pdn_grid -name blocks_$master -voltage_domains CORE -macro -cells $master -halo {0 0 0 0}
+    add_pdn_stripe -grid blocks_$master -layer M7 -width 0.544 -spacing 0.544 -pitch $M7_STRAP_PITCH -offset 2.0
+    add_pdn_stripe -grid blocks_$master -layer M7 -width 0.544 -spacing [expr {$SPINE_STEP - 0.544}] \
+      -pitch [expr {2 * $SPINE_STEP}] -offset [expr {$middle - ($SPINE_PAIRS - 0.5) * $SPINE_STEP}] \
+      -number_of_straps $SPINE_PAIRS
+    add_pdn_connect -grid blocks_$master -layers {M6 M7} -cut_pitch $V6_CUT_PITCH
+    add_pdn_connect -grid blocks_$master -layers {M7 M8}
+  }
 }
 
 # Join memory supply pins on M4 to the M5 straps

@@ -41,6 +41,25 @@ set PIN_LAYERS_HORIZONTAL {M4 M6}
 set PIN_LAYERS_VERTICAL {M5 M7}
 set RING_FRACTIONS {0.333 0.667}
 
+# power grid
+# The M8 and M9 mesh carries each net on 2 um straps every 6 um, VSS 3 um
+# ahead of VDD. The M8 offset leaves a gap at the partitions' south edge, so
+# that their M7 straps stop short of the strip. The bump points of
+# signoff/amo_slice.toml lie on these straps, so an offset moves only
+# together with them.
+set MESH_WIDTH 2.0
+set MESH_PITCH 6.0
+set M8_MESH_OFFSET 1.548
+set M9_MESH_OFFSET 3.87
+set V6_CUT_PITCH {0.078 0.08}
+# Sign-off draws a partition's whole current from the middle of its M6 supply
+# pins, where joins 5 um away cost half the drop in the 0.288 um pins alone.
+# Each partition gets a spine there, a VSS and a VDD M7 strap 0.768 um apart
+# on either side of an M7 track this far from its west edge.
+set SPINE_MIDDLES {amo_bank 95.312 amo_order 49.232}
+set SPINE_STEP 0.768
+set SPINE_PAIRS 1
+
 # placement
 # The top's cells are few and sit in the band and the strip. A low target
 # spreads u_request along the strip instead of heaping it under u_order.
