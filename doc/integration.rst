@@ -51,8 +51,9 @@ are estimates.
 Pins
 ----
 
-The request and response ports are on the south edge. The request pins lie
-west of centre and the response pins under the middle of the slice. The ring
+The request and response ports are on the south edge. The response pins lie
+under the middle of the slice, and the request pins east of them, from
+x = 314 to 494 um. The ring
 enters on the west edge and leaves on the east edge, both near the north
 corner. Its budgets (625 ps in, 650 ps out) allow for distant neighbours.
 AHB-Lite, clocks, resets and
@@ -107,3 +108,209 @@ own 2.5% of static drop per rail internally, 1.75% at its top level and
 0.75% inside each partition, so your grid must hold the supply at the slice's
 M9 pins. The 26 SRAM macros take about 56.5 mW at full load, and the logic's
 power is given with the hand-off from the sustained workload's activity.
+
+
+Partition budgets
+-----------------
+
+The slice holds four instances of the bank partition (``u_bank0`` north-west,
+``u_bank1`` south-west, and the mirrored ``u_bank2`` north-east and
+``u_bank3`` south-east) and the ordering partition ``u_order`` between the
+two columns. Each partition is closed alone, against port budgets that the top
+must keep at every place. ``constraints/partition_budgets.sdc`` sets the budgets,
+each partition's SDC files apply them, and the partitions' sign-off
+configurations state them again as port limits, so a change must be made in
+both. The figures rest on an estimate of the floorplan, which
+``constraints/README.rst`` derives.
+
+An input budget is the latest arrival at the partition's pin. An output budget
+is the time that the logic beyond the pin needs up to its capture, and the
+partition keeps the rest of the 1210 ps that the 1250 ps cycle leaves after
+40 ps of setup uncertainty. Both count from the mean clock arrival at the
+partition's registers, and every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 10 54
+
+   * - Ports
+     - Input (ps)
+     - Output (ps)
+     - Derivation
+   * - bank ``issue_*``
+     - 950
+     -
+     - a skid buffer of ``u_request`` or a reissue from ``u_order`` (250 ps
+       there), the issue multiplexer and about 400 um of bus to a north bank,
+       which leave the bank 260 ps for its input buffer, wire and input
+       register
+   * - bank ``rec_*``
+     -
+     - 910
+     - about 50 ps across the channel and 850 ps for the record select of
+       ``u_order``
+   * - bank ``sweep_busy``
+     -
+     - 800
+     - at most 250 um of wire to the ready logic of ``u_request``
+   * - order ``rec*_*``
+     - 360
+     -
+     - the result register of a bank and the channel, so that ``u_order``
+       keeps 850 ps for its one-hot select of four records
+   * - order ``reissue_*``
+     -
+     - 960
+     - the issue multiplexer, the bus and the bank's 260 ps
+   * - order ``rsp_*``
+     -
+     - 650
+     - the top's 500 ps output budget and 150 ps for the 40 um to the ports
+       and the port buffer
+   * - order ``park_event``, ``wake_event``
+     -
+     - 800
+     - at most 250 um of wire to ``u_counters``
+   * - ``core_rst_n`` of both
+     - 400
+     -
+     - about 380 um from ``u_reset`` at the north centre to the far bank
+       (about 230 ps)
+   * - ``scan_in``, ``scan_out`` of both, functional mode
+     - 500
+     - 500
+     - the top's 250 ps at its scan ports and the wire to the partition
+   * - ``scan_in``, ``scan_out`` of both, shift mode
+     - 2500
+     - 2500
+     - the same at 10 ns
+
+You check the budgets with ``make partition-budgets``. It times the routed
+top in the mode ``func`` at SS, with the partitions' SS timing views and
+each level's parasitics (sign-off's where they are newer than the layout, else
+those that ``make flat-timing`` extracts), and prints the margin of every port
+group at every place. The mean clock arrival at a partition's registers is taken as the
+top's arrival at the partition's clock pin plus the partition's mean
+insertion from that pin, each midway between early and late arrival. The
+insertion is measured in the partition's own routed layout, over the
+registers that ``at_mean_arrival`` counts, with the clock pin driven at the
+slew that the top gives it, as the timing views are written. On layout top 11
+this came within 1.3 ps of the registers' mean in flat timing at every bank.
+The partition's own SDC drives the clock pin through ``BUFx2_ASAP7_75t_R``,
+which puts its registers 9 to 24 ps later, and is therefore not used here.
+Where an output feeds the other partition, the time beyond the pin includes
+that partition's own path as its timing view gives it.
+
+The check fails on a missing instance, a group that matches no pin, a pin
+outside every group or without a timed path, a report line that it cannot
+read, parasitics older than their layout, and a budget that is not kept. ``reissue_valid`` and
+``reissue_bank[1:0]`` of ``u_order`` are read only by assertions of
+``u_request``, drive no load at the top, and are listed as such.
+``make partition-budgets-cases`` runs the check on each copy of the budgets
+in ``tests/cases/partition_budgets_*.sdc`` and passes only when each copy
+adds a finding.
+
+.. list-table:: Margin of each port group on layout top 11, budget less the top's worst pin (ps)
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12
+
+   * - Ports
+     - ``u_bank0``
+     - ``u_bank1``
+     - ``u_bank2``
+     - ``u_bank3``
+     - ``u_order``
+   * - bank ``issue_*`` (in)
+     - 64.9
+     - 206.9
+     - 90.7
+     - 213.1
+     -
+   * - bank ``rec_*`` (out)
+     - 269.1
+     - 224.5
+     - 319.6
+     - 286.8
+     -
+   * - bank ``sweep_busy`` (out)
+     - 479.9
+     - 352.3
+     - 428.7
+     - 143.4
+     -
+   * - ``core_rst_n`` (in)
+     - 61.5
+     - 70.1
+     - 114.5
+     - 70.3
+     - 243.2
+   * - ``scan_in`` (in)
+     - -58.1
+     - -289.6
+     - -69.6
+     - -241.0
+     - 93.9
+   * - ``scan_out`` (out)
+     - -40.7
+     - -265.3
+     - -66.8
+     - -277.0
+     - 72.6
+   * - order ``rec*_*`` (in)
+     -
+     -
+     -
+     -
+     - 74.9
+   * - order ``reissue_*`` (out)
+     -
+     -
+     -
+     -
+     - 117.6
+   * - order ``rsp_*`` (out)
+     -
+     -
+     -
+     -
+     - -187.7
+   * - order ``park_event``, ``wake_event`` (out)
+     -
+     -
+     -
+     -
+     - 143.9
+
+The registers' mean clock arrivals on that layout were 502.4 ps at
+``u_bank0``, 555.1 ps at ``u_bank1``, 477.0 ps at ``u_bank2``, 523.2 ps at
+``u_bank3`` and 504.1 ps at ``u_order``, against 539.0 ps for the top's own
+registers. These figures are to be updated on the final layout.
+
+Layout top 11 misses two budgets, and the top is to be fixed for both:
+
+* The banks' scan ports miss at every place, by 41 to 70 ps at the north banks
+  and by 241 to 290 ps at the south banks. The banks' scan pins lie on their
+  north edges, 80 to 270 um from the slice's scan ports at the north centre.
+  The worst nets pass 4 to 6 buffers to a north bank and 9 to 13 to a south
+  bank, mostly ``BUFx2``, and take up to 349 ps and 513 ps from the port to
+  the pin, against about 45 ps per 100 um in the estimate. The top's own
+  constraints see only its 250 ps at the ports and the banks' short scan
+  paths inside, so each of these nets has at least 217 ps of slack in the
+  top's timing and the flow has no reason to drive them harder.
+* ``rsp_*`` misses at 489 of its 531 pins, by up to 187.7 ps at ``rsp_valid``.
+  Counted from the registers of ``u_order``, the top's own port budget already
+  takes 495 ps of the 650 ps (its 500 ps, less 35 ps because ``u_order`` is
+  clocked before the top's mean, plus 39 ps because the port's constraint
+  counts from the early arrival at the top's reference register, less 8 ps of
+  reconvergence credit), which leaves 155 ps for the path to the port. The
+  paths take 208 ps on average and 342 ps at most. Hold repair has put delay
+  cells (``HB1xp67``, ``HB2xp67``) on 429 of them, 112 ps on average at SS,
+  although these ports keep at least 80.8 ps of hold slack at FF with the
+  cells in place. ``rsp_valid`` runs through nine ``BUFx2``, seven of them
+  at x = 239 to 249 um, y = 35 to 37 um, in the crowded area west of the
+  issue multiplexer's region.
+
+Note that the record channel between the banks and ``u_order`` holds as a
+pair only with 5.6 ps to spare. The two budgets leave 60 ps between them for
+the channel, and the channel and the clock offset take up to 54.4 ps from
+``u_bank1``, whose registers are clocked 51 ps after those of ``u_order``.
