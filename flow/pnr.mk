@@ -336,6 +336,41 @@ ir-levels-cases: scripts/ir_levels.py $(IR_LEVELS_CASES)
 	  grep FAIL $$folder/case.log | sed 's/^/  /'; \
 	done
 
+# Bump sources of the top, written from the power stage's DEF, must equal the
+# [power] table of the sign-off setup. Each case edits a copy of that DEF, and
+# the script must stop on it.
+BUMP_DEF   ?= $(PNR_BUILD)/amo_slice/2_power.def
+BUMP_DIR   ?= $(PNR_BUILD)/bump_sources
+BUMP_TOML  ?= signoff/amo_slice.toml
+BUMP_CASES := $(wildcard tests/cases/bump_sources_*.sed)
+
+.PHONY: bump-sources bump-sources-cases
+bump-sources: scripts/bump_sources.py
+	@test -f $(BUMP_DEF) || { echo "bump_sources: FAIL no power stage DEF $(BUMP_DEF)"; exit 1; }
+	@mkdir -p $(BUMP_DIR)
+	@$(PYTHON_EXE) scripts/bump_sources.py $(BUMP_DEF) --out $(BUMP_DIR)/power.toml
+	@sed -n '/^\[power\]$$/,/^$$/{/^$$/!p}' $(BUMP_TOML) > $(BUMP_DIR)/signoff_power.toml
+	@diff $(BUMP_DIR)/signoff_power.toml $(BUMP_DIR)/power.toml > $(BUMP_DIR)/power.diff \
+	  || { head -20 $(BUMP_DIR)/power.diff; echo "bump_sources: FAIL $(BUMP_TOML) differs from $(BUMP_DIR)/power.toml"; exit 1; }
+	@echo "bump_sources: the [power] table of $(BUMP_TOML) matches $(BUMP_DEF)"
+
+bump-sources-cases: scripts/bump_sources.py $(BUMP_CASES)
+	@test -f $(BUMP_DEF) || { echo "bump_sources: FAIL no power stage DEF $(BUMP_DEF)"; exit 1; }
+	@mkdir -p $(BUMP_DIR)
+	@$(PYTHON_EXE) scripts/bump_sources.py $(BUMP_DEF) --out $(BUMP_DIR)/power.toml > $(BUMP_DIR)/plain.log 2>&1 \
+	  || { cat $(BUMP_DIR)/plain.log; echo "bump_sources: the unedited DEF fails already"; exit 1; }
+	@for case in $(BUMP_CASES); do \
+	  folder=$(BUMP_DIR)/$$(basename $$case .sed); mkdir -p $$folder; \
+	  sed -f $$case $(BUMP_DEF) > $$folder/2_power.def || exit 1; \
+	  ! cmp -s $(BUMP_DEF) $$folder/2_power.def || { echo "bump_sources case $$case changes nothing"; exit 1; }; \
+	  echo "bump_sources case $$case"; \
+	  if $(PYTHON_EXE) scripts/bump_sources.py $$folder/2_power.def --out $$folder/power.toml > $$folder/case.log 2>&1; then \
+	    echo "  the script passed a bad input, see $$folder/case.log"; exit 1; \
+	  fi; \
+	  grep FAIL $$folder/case.log | head -3 | sed 's/^/  /'; \
+	  echo "  $$(grep -c FAIL $$folder/case.log) FAIL lines in all"; \
+	done
+
 # Partition port budgets at the routed top, mode func at SS
 # Each case is a copy of the budgets that the top misses, and must add a
 # finding to those of the plain run.
