@@ -67,10 +67,14 @@ proc split_slow_clock_leaves {limit reach} {
     set copy [insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins $far \
       -location [list $x $y] -buffer_name clock_leaf_split -net_name clock_leaf_split_net]
     # The copy hangs beside the leaf, from the leaf's own input, so that its
-    # registers keep the leaf's depth in the tree
+    # registers keep the leaf's depth in the tree. It joins the leaf's
+    # placement region, which the legalizer would otherwise keep it out of.
     set copy [$block findInst [get_full_name $copy]]
     [$copy findITerm A] disconnect
     [$copy findITerm A] connect $parent
+    if {[$leaf getRegion] ne "NULL"} {
+      [$leaf getRegion] addInst $copy
+    }
     puts [format "clock leaves: %d registers of %s farther than %g um get a copy of %s at (%.1f, %.1f)" \
       [llength $far] $net_name $reach [$leaf getName] $x $y]
     incr count

@@ -52,6 +52,23 @@ set clock_leaf_reach [expr {[info exists CLOCK_LEAF_REACH] ? $CLOCK_LEAF_REACH :
 set slow_clocks [slow_clock_nets $clock_slew_limit]
 puts "[llength $slow_clocks] clock nets drive register clock pins over $clock_slew_limit ps"
 
+# Mean clock arrival of the level and of each partition, where the level
+# has any. The tree was balanced on estimates before routing, and the
+# routed wires moved the partitions' clocks apart again.
+set partition_clocks {}
+set clocks_apart 0
+if {[llength $HARD_BLOCKS] > 0} {
+  source [file join $flow_dir partition_clocks.tcl]
+  set partition_clocks [partition_clock_names]
+  foreach clock $partition_clocks {
+    set means [level_clock_means $clock]
+    report_clock_means $means "of $clock, extracted"
+    if {[clock_means_spread $means] > $PARTITION_CLOCK_TOLERANCE / 2.0} {
+      incr clocks_apart
+    }
+  }
+}
+
 set worst_setup [sta::worst_slack -max]
 set worst_hold [sta::worst_slack -min]
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
@@ -59,10 +76,16 @@ set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violat
 
 # Repair only what fails, and reroute the nets that changed
 if {$worst_setup < $ECO_SETUP_MARGIN || $worst_hold < $ECO_HOLD_MARGIN || $limits > 0 || [llength $bare_ports] > 0
-    || [llength $slow_clocks] > 0} {
+    || [llength $slow_clocks] > 0 || $clocks_apart > 0} {
   remove_fillers
   global_route -start_incremental
   split_slow_clock_leaves $clock_slew_limit $clock_leaf_reach
+
+  # Delay the early partitions' clocks, ahead of the repairs, which then
+  # see the clocks as they will be
+  foreach clock $partition_clocks {
+    balance_partition_clocks $clock {}
+  }
 
   # Buffer the bare ports and keep the buffers through the repairs below.
   # Sign-off wants a buffer at a port that a partition's pin drives too, so
@@ -96,6 +119,9 @@ if {$worst_setup < $ECO_SETUP_MARGIN || $worst_hold < $ECO_HOLD_MARGIN || $limit
   check_placement -verbose
   extract_parasitics -for_timing -ext_model_file $rules
   read_constraints_again
+  foreach clock $partition_clocks {
+    report_clock_means [level_clock_means $clock] "of $clock, after the repair"
+  }
 } else {
   puts "nothing to repair"
 }

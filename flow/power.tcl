@@ -28,7 +28,9 @@ if {[llength $HARD_BLOCKS] > 0} {
   add_pdn_stripe -grid core -layer M9 -width $MESH_WIDTH -spacing $mesh_spacing -pitch $MESH_PITCH \
     -offset $M9_MESH_OFFSET
   # The deck wants wider via spacing above M6 than pdngen draws by default.
-  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $V6_CUT_PITCH
+  # The joins over the partitions take more cuts (V6_CUT_PITCH) than those of
+  # the top's own grid, which carry only its cells' current.
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 

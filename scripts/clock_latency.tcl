@@ -1,8 +1,10 @@
 # Clock latency at registers
 
 # Return {clock {pin latency}} for the rising-edge registers of every clock,
-# midway between early and late arrival. Macros and clock gates are left out.
-proc register_latencies {} {
+# midway between early and late arrival, at the given scene where a session
+# has several. Macros and clock gates are left out.
+proc register_latencies {{scene ""}} {
+  set options [expr {$scene eq "" ? {} : [list -scene $scene]}]
   set found {}
   foreach clock [all_clocks] {
     set clock_name [get_name $clock]
@@ -13,7 +15,7 @@ proc register_latencies {} {
       if {[get_property $cell is_macro]} {
         continue
       }
-      with_output_to_variable text [list report_arrival -digits 3 $pin]
+      with_output_to_variable text [list report_arrival {*}$options -digits 3 $pin]
       set at [string first $head $text]
       if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
         dict set found $clock_name [get_full_name $pin] [expr {($early + $late) / 2.0 - $rise}]
