@@ -68,10 +68,12 @@ PNR_READS_3_scan_swap     = $(PNR_FLOW)/scan_swap.tcl
 PNR_READS_4_global_place  = $(PNR_FLOW)/global_place.tcl $(wildcard $(PNR_FLOW)/place_$(1).tcl)
 PNR_READS_5_scan_stitch   = $(PNR_FLOW)/scan_stitch.tcl
 PNR_READS_6_detail_place  = $(PNR_FLOW)/detail_place.tcl
-PNR_READS_7_cts           = $(PNR_FLOW)/cts.tcl $(wildcard $(PNR_FLOW)/cts_$(1).tcl) $(PNR_FLOW)/hold_repair.tcl
+PNR_READS_7_cts           = $(PNR_FLOW)/cts.tcl $(wildcard $(PNR_FLOW)/cts_$(1).tcl) $(PNR_FLOW)/hold_repair.tcl \
+  $(PNR_FLOW)/partition_clocks.tcl $(PNR_FLOW)/partition_insertion.tcl scripts/clock_latency.tcl
 PNR_READS_8_route         = $(PNR_FLOW)/route.tcl $(PNR_FLOW)/hold_repair.tcl
 PNR_READS_9_fill          = $(PNR_FLOW)/fill.tcl
-PNR_READS_10_eco          = $(PNR_FLOW)/eco.tcl $(PNR_FLOW)/hold_repair.tcl $(PNR_FLOW)/clock_leaves.tcl $(PNR_HOOKS)
+PNR_READS_10_eco          = $(PNR_FLOW)/eco.tcl $(PNR_FLOW)/hold_repair.tcl $(PNR_FLOW)/clock_leaves.tcl $(PNR_HOOKS) \
+  $(PNR_FLOW)/partition_clocks.tcl $(PNR_FLOW)/partition_insertion.tcl scripts/clock_latency.tcl
 PNR_READS_final           = $(PNR_FLOW)/final.tcl
 PNR_THREADS_8_route       = $(PNR_ROUTE_THREADS)
 PNR_THREADS_10_eco        = $(PNR_ROUTE_THREADS)

@@ -76,10 +76,16 @@ set PORT_BUFFER_MARGIN 2
 set CLOCK_TAP_BUFFER BUFx16f_ASAP7_75t_R
 # A partition whose registers are clocked further than the tolerance from
 # the top's gets a leaf buffer beside its clock pin, and delay cells while it
-# is early (cts_amo_slice.tcl).
+# is early (cts_amo_slice.tcl). The repair of the routed top evens out the
+# levels' mean arrivals again on the extracted wires, with at most this many
+# delay cells ahead of a partition's clock pin and the cell that drives the
+# pin sized among these (partition_clocks.tcl).
 set PARTITION_CLOCK_BUFFER BUFx12_ASAP7_75t_R
 set PARTITION_CLOCK_TOLERANCE 20
 set PARTITION_CLOCK_ROUNDS 4
+set PARTITION_CLOCK_CELLS 8
+set PARTITION_CLOCK_SIZES {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R
+  BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 
 # routing
 # At global route the strip's clock east of x = 280 um comes about 60 ps
