@@ -393,3 +393,143 @@ the utilization of the core. The inputs are the working tree on top of
      - 0
      - 5,475 (69.0%), 50,490 cells
      - first pass 1 short edge, none after rerouting; routes clean
+   * - top 15
+     - new power grid (M8 and M9 2 um every 6 um, spines, 21-cut joins)
+     - ``8_global_route``
+     - -
+     - -
+     - -
+     - 62
+     - -
+     - -
+     - east edge of the multiplexer region
+   * - top 16
+     - request pins under the multiplexer, input buffer in its region
+     - ``8_global_route``
+     - -
+     - -
+     - -
+     - 17,795
+     - -
+     - -
+     - upright wires under the ordering partition
+   * - top 17
+     - input buffer in a region under the multiplexer
+     - ``8_global_route``
+     - -
+     - -
+     - -
+     - 17,931
+     - -
+     - -
+     - 
+   * - top 18
+     - region 6 um wider each side, request pins 14 um further east
+     - ``8_global_route``
+     - -
+     - -
+     - -
+     - 71
+     - -
+     - -
+     - 
+   * - top 19
+     - request pins 34 um further east
+     - ``8_global_route``
+     - -
+     - -
+     - -
+     - 221
+     - -
+     - -
+     - 
+   * - top 20
+     - top 15 with 6-cut joins in the top's own grid
+     - ``8_route``
+     - 26.9 at global route
+     - 0
+     - -
+     - 0
+     - 0
+     - -
+     - routes clean
+   * - top 21
+     - top 15 with the old M8 and M9 mesh
+     - ``8_route``
+     - -47.7 at global route
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - routes clean
+   * - top 22
+     - top 20, constraints read again in the route stage
+     - ``8_global_route``
+     - -416.6
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - stopped before detailed routing
+   * - top 23
+     - top 20 with the new clock and scan trees
+     - ``8_global_route``
+     - -
+     - -
+     - -
+     - 63
+     - -
+     - -
+     - 
+   * - top 24
+     - and half the request pins west
+     - ``8_global_route``
+     - -
+     - -
+     - -
+     - 60
+     - -
+     - -
+     - 
+   * - top 25
+     - and layer adjustment 0.20
+     - ``8_global_route``
+     - -
+     - -
+     - -
+     - 59
+     - -
+     - -
+     - 
+   * - top 26
+     - top 24 with the old scan enable tree
+     - ``8_global_route``
+     - -
+     - -
+     - -
+     - 57
+     - -
+     - -
+     - 
+   * - top 27
+     - top 20 with the new scan enable tree and the repair's balance
+     - ``8_global_route``
+     - -
+     - -
+     - -
+     - 61
+     - -
+     - -
+     - 
+   * - top 28
+     - top 20 with the repair's clock balance
+     - ``final``
+     - 4.7
+     - 0
+     - 5.0
+     - 0
+     - 0
+     - 5,420 (68.9%), 49,854 cells
+     - whole sign-off run (Top sign-off, in this folder)
