@@ -210,7 +210,7 @@ read, parasitics older than their layout, and a budget that is not kept. ``reiss
 in ``tests/cases/partition_budgets_*.sdc`` and passes only when each copy
 adds a finding.
 
-.. list-table:: Margin of each port group on layout top 11, budget less the top's worst pin (ps)
+.. list-table:: Margin of each port group on layout top 28, budget less the top's worst pin (ps)
    :header-rows: 1
    :widths: 28 12 12 12 12 12
 
@@ -221,96 +221,102 @@ adds a finding.
      - ``u_bank3``
      - ``u_order``
    * - bank ``issue_*`` (in)
-     - 64.9
-     - 206.9
-     - 90.7
-     - 213.1
+     - 65.7
+     - 158.5
+     - 73.1
+     - 165.4
      -
    * - bank ``rec_*`` (out)
-     - 269.1
-     - 224.5
-     - 319.6
-     - 286.8
+     - 249.4
+     - 254.7
+     - 285.2
+     - 288.2
      -
    * - bank ``sweep_busy`` (out)
-     - 479.9
-     - 352.3
-     - 428.7
-     - 143.4
+     - 293.5
+     - 210.1
+     - 109.3
+     - 213.3
      -
    * - ``core_rst_n`` (in)
-     - 61.5
-     - 70.1
-     - 114.5
-     - 70.3
-     - 243.2
+     - 92.9
+     - -132.3
+     - 113.0
+     - 62.7
+     - 217.4
    * - ``scan_in`` (in)
-     - -58.1
-     - -289.6
-     - -69.6
-     - -241.0
-     - 93.9
+     - 34.5
+     - -239.6
+     - 52.8
+     - -226.5
+     - 156.0
    * - ``scan_out`` (out)
-     - -40.7
-     - -265.3
-     - -66.8
-     - -277.0
-     - 72.6
+     - -280.2
+     - -77.6
+     - -346.8
+     - -258.9
+     - -161.3
    * - order ``rec*_*`` (in)
      -
      -
      -
      -
-     - 74.9
+     - 76.6
    * - order ``reissue_*`` (out)
      -
      -
      -
      -
-     - 117.6
+     - 103.9
    * - order ``rsp_*`` (out)
      -
      -
      -
      -
-     - -187.7
+     - -331.2
    * - order ``park_event``, ``wake_event`` (out)
      -
      -
      -
      -
-     - 143.9
+     - 149.7
 
-The registers' mean clock arrivals on that layout were 502.4 ps at
-``u_bank0``, 555.1 ps at ``u_bank1``, 477.0 ps at ``u_bank2``, 523.2 ps at
-``u_bank3`` and 504.1 ps at ``u_order``, against 539.0 ps for the top's own
-registers. These figures are to be updated on the final layout.
+On layout top 28 the registers' mean clock arrivals were 610.4 ps at
+``u_bank0``, 613.2 ps at ``u_bank1``, 609.3 ps at ``u_bank2``, 610.2 ps at
+``u_bank3`` and 605.6 ps at ``u_order``, after the repair of the routed top
+evened them out (on layout top 11 they had spread from 477.0 to 555.1 ps).
 
-Layout top 11 misses two budgets, and the top is to be fixed for both:
+The issue, record, reissue, event and sweep budgets hold at every place. The
+top misses three, and each stays open until the top is fixed:
 
-* The banks' scan ports miss at every place, by 41 to 70 ps at the north banks
-  and by 241 to 290 ps at the south banks. The banks' scan pins lie on their
-  north edges, 80 to 270 um from the slice's scan ports at the north centre.
-  The worst nets pass 4 to 6 buffers to a north bank and 9 to 13 to a south
-  bank, mostly ``BUFx2``, and take up to 349 ps and 513 ps from the port to
-  the pin, against about 45 ps per 100 um in the estimate. The top's own
-  constraints see only its 250 ps at the ports and the banks' short scan
-  paths inside, so each of these nets has at least 217 ps of slack in the
-  top's timing and the flow has no reason to drive them harder.
-* ``rsp_*`` misses at 489 of its 531 pins, by up to 187.7 ps at ``rsp_valid``.
-  Counted from the registers of ``u_order``, the top's own port budget already
-  takes 495 ps of the 650 ps (its 500 ps, less 35 ps because ``u_order`` is
-  clocked before the top's mean, plus 39 ps because the port's constraint
-  counts from the early arrival at the top's reference register, less 8 ps of
-  reconvergence credit), which leaves 155 ps for the path to the port. The
-  paths take 208 ps on average and 342 ps at most. Hold repair has put delay
-  cells (``HB1xp67``, ``HB2xp67``) on 429 of them, 112 ps on average at SS,
-  although these ports keep at least 80.8 ps of hold slack at FF with the
-  cells in place. ``rsp_valid`` runs through nine ``BUFx2``, seven of them
-  at x = 239 to 249 um, y = 35 to 37 um, in the crowded area west of the
-  issue multiplexer's region.
+* The scan ports of the banks miss at every place but two, by up to 346.8 ps
+  at ``u_bank2``'s ``scan_out``. The banks' scan pins lie on their north
+  edges, 80 to 270 um from the slice's scan ports at the north centre, and
+  the nets pass chains of ``BUFx2`` that repair added for slew. The top's
+  own constraints see only its 250 ps at the ports and the banks' short scan
+  paths inside, so these nets keep over 200 ps of slack in the top's timing
+  and nothing drives them harder. ``u_order``'s ``scan_out`` misses by
+  161.3 ps the same way.
+* ``rsp_*`` misses at all 531 pins, by up to 331.2 ps. The top's own port
+  budget counts from the top's mean arrival, which the repair's balance left
+  about 35 ps before ``u_order``'s, and hold repair in the route stage has
+  put delay cells (``HB1xp67``, ``HB2xp67``) on most of these paths. On
+  layout top 11 those ports kept at least 80.8 ps of hold slack at FF with
+  the cells in place: the route stage chose the top's reference register on
+  the wires before routing, so the cells answer a miss that the routed
+  layout does not have.
+* ``core_rst_n`` of ``u_bank1`` arrives 132.3 ps late. Its net runs from
+  ``u_reset`` in the north band to the south-west bank's north edge.
 
-Note that the record channel between the banks and ``u_order`` holds as a
-pair only with 5.6 ps to spare. The two budgets leave 60 ps between them for
-the channel, and the channel and the clock offset take up to 54.4 ps from
-``u_bank1``, whose registers are clocked 51 ps after those of ``u_order``.
+Two cures were tried for the scan and response paths and not kept. A
+constraint file for the layout flow that gives each partition pin the
+budget's required time (as input and output delays on the pins, from a top
+register as reference) met every budget on layout top 11 when it was read
+from setup repair in the route stage on, but read before the first repair
+it made global routing fail; reading the constraints again after the
+route stage's wire estimate (top 22) left setup at -416.6 ps.
+
+Note that the record channel between the banks and ``u_order`` held as a
+pair on layout top 11 with only 5.6 ps to spare. The two budgets leave 60 ps
+between them for the channel, and the channel and the clock offset between a
+bank and ``u_order`` took the rest. This was not measured on layout top 28.
