@@ -142,6 +142,39 @@ if {$corner eq "SS"} {
   puts $report [join $latency_lines "\n"]
   close $report
   report_clock_skew -digits 1 >> ${prefix}_clocks.rpt
+
+  # Hold each level's mean arrival within the tolerance of the slice's
+  set tolerance [expr {[info exists PARTITION_CLOCK_TOLERANCE] ? $PARTITION_CLOCK_TOLERANCE : 20}]
+  set means {}
+  foreach line $latency_lines {
+    lassign $line clock group count low mean high skew
+    dict set means $clock $group $mean
+  }
+  dict for {clock groups} $means {
+    if {[dict size $groups] < 3} {
+      continue
+    }
+    set slice_mean [dict get $groups all]
+    set widest 0.0
+    set apart {}
+    dict for {group mean} $groups {
+      set offset [expr {$mean - $slice_mean}]
+      if {$group eq "all"} {
+        continue
+      }
+      if {abs($offset) > abs($widest)} {
+        set widest $offset
+      }
+      if {abs($offset) > $tolerance} {
+        lappend apart [format "%s %+.1f" $group $offset]
+      }
+    }
+    lappend lines [format "%-28s %.1f" ${clock}_level_offset_ps $widest]
+    lappend lines [format "%-28s %d" ${clock}_levels_apart [llength $apart]]
+    if {[llength $apart] > 0} {
+      lappend lines "FAIL $clock levels over $tolerance ps from the slice's mean: [join $apart {, }]"
+    }
+  }
 }
 
 set summary [open ${prefix}_summary.rpt w]

@@ -310,7 +310,8 @@ flat-timing: $(foreach level,$(PNR_PARTITIONS) $(FLAT_TOP),$(FLAT_DIR)/$(level)/
 	  $(call pnr_env,$(FLAT_TOP)) FLAT_DIR=$(FLAT_DIR) MODE=$$mode CORNER=$$corner \
 	    $(PNR) $(PNR_FLOW)/flat_timing.tcl > $$log 2>&1 || { tail -20 $$log; echo "flat_timing: no report, see $$log"; exit 1; }; \
 	  sed -n '/^flat_timing: $(FLAT_TOP) /,$$p' $$log; \
-	done; done
+	done; done; \
+	! grep -q '^FAIL\|_violating_endpoints  *[1-9]' $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).log))
 
 # Drop of the top at each partition, added to the partition's own
 # Both read the sign-off runs' IR results; the cases edit a copy of the top's
