@@ -132,7 +132,8 @@ $(addprefix signoff-bench-,$(LEVELS)): signoff-bench-%:
 # starts anew, so that it sees the views that the one before it wrote.
 # SIGNOFF_RECORD=--record writes each run's figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
-SIGNOFF_OWN    := scan-shift figures flat-timing reset-xcheck $(addprefix check-floorplan-,$(LEVELS))
+SIGNOFF_OWN    := scan-shift figures flat-timing reset-xcheck ir-levels partition-budgets bump-sources \
+  $(addprefix check-floorplan-,$(LEVELS))
 
 .PHONY: signoff layout $(addprefix signoff-,$(LEVELS))
 layout:
@@ -146,7 +147,7 @@ signoff: layout
 	$(MAKE) signoff-amo_bank
 	$(MAKE) signoff-amo_order
 	$(MAKE) signoff-amo_slice
-	$(MAKE) $(SIGNOFF_OWN)
+	$(MAKE) -k $(SIGNOFF_OWN)
 
 # Protocol models
 .PHONY: model

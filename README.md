@@ -27,19 +27,23 @@ that the partitions at 54% utilization, the 11.52 um channels and the top's
 bands give is **520.704 x 260.352 um (135,566 um2)**, a 2:1 rectangle with its
 long side south.
 
-Both partitions are signed off on the current flow: the whole sign-off run
-gives SIGNOFF PASS for `amo_bank` (layout bank 12) and for `amo_order`
-(order 8). The top `amo_slice` reaches GDS with both partitions merged in
-(layout top 11), and its whole sign-off run fails: 22 checks pass, `levels`
-among them, and routing, LVS, DRC, electrical, slack (one hold path) and IR
-drop miss. Its misses
-stand in [signoff/pending](signoff/pending) with their figures, and in
-[runs/amo_slice_signoff.rst](runs/amo_slice_signoff.rst). Flat timing of the
-assembled slice has run in both modes at SS and FF: setup +90.0 ps at SS,
-hold +21.5 ps at SS and -2.4 ps at FF on one scan path, in both modes. Figures
-name the run that gave them; the run records are in [runs/](runs/), the
-layout runs in [runs/table.rst](runs/table.rst), and the recorded sign-off
-figures in [runs/signoff.csv](runs/signoff.csv).
+**The slice is not signed off.** Both partitions pass their whole sign-off
+run (`amo_bank` layout bank 12, `amo_order` order 8). The top `amo_slice`
+(layout top 28, [runs/amo_slice_request_pins.rst](runs/amo_slice_request_pins.rst))
+routes with no router fault, and its whole sign-off run passes routing, LVS,
+DRC (in the windows the deck samples), IR drop, slack and clocks. One
+sign-off item stays open: 19 inputs of the top's scan enable tree are over
+the slew limit. The project's own checks add two misses: the top's own
+registers are clocked 28.1 ps before the slice's mean (limit 20 ps), and the
+top misses three partition budgets (the banks' scan ports, the ordering
+partition's responses and one bank's reset). Every miss stands in
+[signoff/pending](signoff/pending) with its figure, and the sign-off runs
+are in [runs/amo_slice_signoff.rst](runs/amo_slice_signoff.rst). Flat timing
+of the assembled slice, with every level's sign-off parasitics, has no
+violation in either mode at SS or FF: setup +53.1 ps, hold +12.4 ps at SS
+and +4.4 ps at FF. Figures name the run that gave them; the run records are
+in [runs/](runs/), the layout runs in [runs/table.rst](runs/table.rst), and
+the recorded sign-off figures in [runs/signoff.csv](runs/signoff.csv).
 
 | target (statement of work) | limit | measured | run |
 |---|---|---|---|
@@ -49,38 +53,50 @@ figures in [runs/signoff.csv](runs/signoff.csv).
 | same-line stream | at least 1,000 per 1,000 cycles | 1,000 | same |
 | coverage, lines and branches | at least 90% | 100% and 100% at both partitions, 99.5% and 99.2% at the top | whole sign-off runs |
 | mutants caught, all and control | 26 of 30 and 14 of 20 | bank 96.7% and 90%, ordering partition 86.7% and 75%, top 96.7% and 95%; two survivors in the request unit shown unobservable | whole sign-off runs; [runs/mutants_request.rst](runs/mutants_request.rst) |
-| setup at SS, 1.25 ns, 5% OCV | slack at least 0 | bank +14.4 ps, ordering partition +52.5 ps, top +82.1 ps on the partitions' views; flat +90.0 ps | whole sign-off runs |
-| hold at SS and FF | slack at least 0 | bank +9.0 ps, ordering partition +13.2 ps, top -2.5 ps at FF on one scan path (flat -2.4 ps) | same |
+| setup at SS, 1.25 ns, 5% OCV | slack at least 0 | bank +14.4 ps, ordering partition +52.5 ps, top +62.3 ps on the partitions' views; flat +53.1 ps | whole sign-off runs (top 28); flat timing of top 28 |
+| hold at SS and FF | slack at least 0 | bank +9.0 ps, ordering partition +13.2 ps, top +4.4 ps; flat +12.4 ps at SS and +4.4 ps at FF | same |
 | placed setup slack at every level (placement goal) | no worse than -62 ps | bank +34.7, ordering partition +79.0, top +86.2 ps | first placements; top 11 |
 | port registers against the mean clock arrival | within 62.5 ps | bank 30.2 ps, ordering partition 14.8 ps, top 24.9 ps | whole sign-off runs |
 | clock slew at TT | at most 60 ps | bank 43.3 ps, ordering partition 44.4 ps, top 57.3 ps | same |
-| static IR drop | at most 0.75% in a partition, 1.75% at the top | bank 0.21%, ordering partition 0.42%, top 2.46% (VDD) and 2.36% (VSS) at `u_bank0` (estimates, typical-only SRAM views) | same |
-| SLVT share | at most 35% of cells | bank 3.2%, ordering partition 0.2%, top 24.0% | `make figures` on the final layouts |
+| static IR drop | at most 0.75% in a partition, 1.75% at the top, 2.5% summed | bank 0.21%, ordering partition 0.42%, top 0.79% (VDD) and 1.09% (VSS) fed at the chip's bumps (estimates, typical-only SRAM views) | whole sign-off runs (top 28) |
+| SLVT share | at most 35% of cells | bank 3.2%, ordering partition 0.2%, top 21.7% | `make figures` on the final layouts (top 28) |
 | partition utilization (cells and macros over the core) | start at 54% | bank 57.2%, ordering partition 51.1% routed | `make figures` |
 | plain channels | at most 12 um | 11.52 um | floorplan |
 | outline | 2:1, long side south | 520.704 x 260.352 um, frozen | floorplan |
-| cells | about 113,000 placed | 83,211 synthesized; 146,860 placed (top 45,724, bank 21,617 four times, ordering partition 14,668; fill and taps left out) | [runs/synth_first.rst](runs/synth_first.rst); `make figures` on the final layouts |
-| DRC and router violations | none | 0 and 0 at both partitions; top 41 DRC markers in 287 of 1,431 windows sampled, 301 router rule violations, 95 shorts | whole sign-off runs |
+| cells | about 113,000 placed | 83,211 synthesized; 147,928 placed (top 46,792, bank 21,617 four times, ordering partition 14,668; fill and taps left out) | [runs/synth_first.rst](runs/synth_first.rst); `make figures` on the final layouts (top 28) |
+| DRC and router violations | none | 0 and 0 at both partitions; top 0 DRC markers in the 287 of 1,431 windows that the deck sampled, 0 router violations, 0 shorts | whole sign-off runs (top 28) |
 
 Open items, in the order they block sign-off:
 
-* The top's routing: sign-off counts 301 rule violations, 241 of them at
-  the west edge of the issue multiplexer's region, where about 700 issue nets
-  leave it westwards and the request data comes in, and sign-off's LVS finds
-  95 shorts there. Placement changes at that edge (padding, a lane free of
-  cells) failed at global route, and a reroute of the nets at the markers
-  made it worse ([runs/amo_slice_route.rst](runs/amo_slice_route.rst)). The
-  lasting cure is likely separate west and east issue multiplexers, an RTL
-  change that this report gives the reason for.
-* The top's static IR drop is 2.46% against 1.75%, at `u_bank0`: the top's
-  mesh needs more straps or more joins to the partitions' M6 pins.
-* Eight inputs of the top's scan enable tree see up to 453 ps of slew against
-  320 ps.
-* One scan path of `u_request` misses hold by 2.5 ps at FF (flat timing
-  -2.4 ps), after the last reroute of the repair stage.
+* The top's scan enable tree: 19 register scan enables in the south strip
+  see up to 951 ps of slew against 320 ps. The tree is split by load count
+  over the whole strip. A tree built apart over the strip, the channels and
+  the band, each net within its driver's reach, met the limit on layout
+  top 11's floorplan, but made global routing fail on the current one, where
+  the request pins stand east of the reissue pins
+  ([runs/amo_slice_request_pins.rst](runs/amo_slice_request_pins.rst)).
+* The clock balance across levels: in flat timing every partition's mean
+  clock arrival lies within 8.4 ps of the slice's mean, but the top's own
+  registers are 28.1 ps early (limit 20 ps). The repair of the routed top
+  delays the partitions' clocks to the slice's mean; the same balance at the
+  tree, which would also move the top's registers, belongs to the tree
+  changes that failed global route.
+* The partition budgets (`make partition-budgets`, and
+  [doc/integration.rst](doc/integration.rst), section Partition budgets): the
+  banks' scan ports, the ordering partition's responses and `u_bank1`'s
+  reset miss at the routed top. The issue, record, reissue, event and sweep
+  budgets hold at all five places.
+* The top's global route has little headroom: on layout top 28 it exceeds
+  the derated capacity on 511 gcell edges by 587 tracks, though every edge
+  keeps free tracks, and small changes in the trees or the grid have tipped
+  it into failure.
 
 * `WAITERS` is 64, the largest allowed value, and the bank synthesizes to
   15,401 cells against the planned 20,000 (doc/plan.rst, section Sizing).
+* The DRC deck samples 287 of the top's 1,431 windows of 10 um, a fifth;
+  the other windows were not checked. Runs with further seeds (`signoff run
+  --only drc --seed N`) were left until the top passes.
+* Release 1.0 was not made: it needs a whole sign-off run with nothing open.
 
 ## Using the repository
 
@@ -103,6 +119,9 @@ versions. Everything that names those four tools stands in `tools/`.
 | `make scan-shift-LEVEL` | the scan shift simulation of the routed netlist through every chain of a level |
 | `make figures-LEVEL` | SLVT share, utilization over the core, and clock spread of a routed level |
 | `make reset-xcheck` | the four-state reset simulation |
+| `make ir-levels` | the top's static drop at each partition added to the partition's own, per rail, against 2.5% |
+| `make partition-budgets` | the top's use of each partition's port budgets at every placement, on the routed top |
+| `make bump-sources` | the sign-off setup's power sources against the bump plan on the top's power stage |
 | `make check-floorplan-LEVEL`, `make pin-order-cases` and the other `*-cases` targets | the project's own checks, and their bad inputs on which each must fail |
 
 Each layout stage has a key with a hash of what it reads, and runs again only
