@@ -49,6 +49,15 @@ against 2.46% and 2.36% on layout top 11 fed over every M9 strap. Both
 partitions and the top were then run again with the pending list of the
 current layout; the outcome is in the next section.
 
+Second whole runs
+-----------------
+
+With the RTL as frozen in the working tree, both partitions' whole runs gave
+SIGNOFF PASS again with the same figures (bank: setup +14.4 ps, hold +9.0 ps;
+ordering partition: setup +52.5 ps, hold +13.2 ps), and were recorded. The
+top's second whole run, on six cores with the pending list of layout top 28,
+is recorded below as far as it had come when this record was written.
+
 Flat timing
 -----------
 
