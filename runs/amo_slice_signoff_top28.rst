@@ -56,7 +56,24 @@ With the RTL as frozen in the working tree, both partitions' whole runs gave
 SIGNOFF PASS again with the same figures (bank: setup +14.4 ps, hold +9.0 ps;
 ordering partition: setup +52.5 ps, hold +13.2 ps), and were recorded. The
 top's second whole run, on six cores with the pending list of layout top 28,
-is recorded below as far as it had come when this record was written.
+is recorded below as far as it had come when this record was written. Every
+check that had ended passed, but for the scan enable slews that the pending
+list names; its DRC had covered 106 of its 287 windows, and ``levels`` and
+the verdict come at the end of the run, so neither is recorded here:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 1096 s
+   PASS  slack, corners, power, lvs, grid, macros, clocks, exceptions, constrained, sdc
+   PASS  ir           2 of 2 items passed, 2203 s
+   PASS  mutants      2 of 2 items passed, 2401 s
+   PASS  routing      6 of 6 items passed, 2731 s
+
+Its static drop was 0.78% on VDD and 1.05% on VSS. The top's drop at a
+partition and that partition's own worst drop (0.21% in a bank, 0.42% in the
+ordering partition) add up to less than 1.5%, against 2.5%;
+``make ir-levels``, which reads the run's report, was not run, since the
+report is written at the run's end.
 
 Flat timing
 -----------

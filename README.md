@@ -52,7 +52,7 @@ the recorded sign-off figures in [runs/signoff.csv](runs/signoff.csv).
 | four banks interleaved | at least 1,000 per 1,000 cycles | 1,000 | same |
 | same-line stream | at least 1,000 per 1,000 cycles | 1,000 | same |
 | coverage, lines and branches | at least 90% | 100% and 100% at both partitions, 99.5% and 99.2% at the top | whole sign-off runs |
-| mutants caught, all and control | 26 of 30 and 14 of 20 | bank 96.7% and 90%, ordering partition 86.7% and 75%, top 96.7% and 95%; two survivors in the request unit shown unobservable | whole sign-off runs; [runs/mutants_request.rst](runs/mutants_request.rst) |
+| mutants caught, all and control | 26 of 30 and 14 of 20 | bank 96.7% and 90%, ordering partition 86.7% and 75%, top 96.7% and 95% (layout top 11; the runs on top 28 passed with the same two survivors); two survivors in the request unit shown unobservable | whole sign-off runs; [runs/mutants_request.rst](runs/mutants_request.rst) |
 | setup at SS, 1.25 ns, 5% OCV | slack at least 0 | bank +14.4 ps, ordering partition +52.5 ps, top +62.3 ps on the partitions' views; flat +53.1 ps | whole sign-off runs (top 28); flat timing of top 28 |
 | hold at SS and FF | slack at least 0 | bank +9.0 ps, ordering partition +13.2 ps, top +4.4 ps; flat +12.4 ps at SS and +4.4 ps at FF | same |
 | placed setup slack at every level (placement goal) | no worse than -62 ps | bank +34.7, ordering partition +79.0, top +86.2 ps | first placements; top 11 |
