@@ -56,10 +56,7 @@ With the RTL as frozen in the working tree, both partitions' whole runs gave
 SIGNOFF PASS again with the same figures (bank: setup +14.4 ps, hold +9.0 ps;
 ordering partition: setup +52.5 ps, hold +13.2 ps), and were recorded. The
 top's second whole run, on six cores with the pending list of layout top 28,
-is recorded below as far as it had come when this record was written. Every
-check that had ended passed, but for the scan enable slews that the pending
-list names; its DRC had covered 106 of its 287 windows, and ``levels`` and
-the verdict come at the end of the run, so neither is recorded here:
+ended as follows:
 
 .. code-block:: text
 
@@ -68,12 +65,19 @@ the verdict come at the end of the run, so neither is recorded here:
    PASS  ir           2 of 2 items passed, 2203 s
    PASS  mutants      2 of 2 items passed, 2401 s
    PASS  routing      6 of 6 items passed, 2731 s
+   PASS  drc          3 of 3 items passed, 4089 s
+   FAIL  levels       0 of 2 items passed, 0 s
+           fail amo_bank: no run of its own has judged this GDS; see 'signoff help levels'
+           fail amo_order: no run of its own has judged this GDS; see 'signoff help levels'
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF FAIL amo_slice (not signed off): 27 passed; failed: levels; open: electrical
 
-Its static drop was 0.78% on VDD and 1.05% on VSS. The top's drop at a
-partition and that partition's own worst drop (0.21% in a bank, 0.42% in the
-ordering partition) add up to less than 1.5%, against 2.5%;
-``make ir-levels``, which reads the run's report, was not run, since the
-report is written at the run's end.
+The top's run was started together with the partitions' runs, whose folders
+were empty at its start; both partitions passed on the same GDS 30 minutes
+later. A run of the top started after them was not made, so ``levels`` stays
+unproven for layout top 28. Its static drop was 0.78% on VDD and 1.05% on
+VSS, and ``make ir-levels`` passes every rail at every partition instance,
+the worst sum 0.44% at ``u_order`` on VSS against 2.5%.
 
 Flat timing
 -----------

@@ -43,7 +43,7 @@ amo_slice,exceptions,14
 amo_slice,hold_slack_ns,0.004427
 amo_slice,max_delays_ns,11.25
 amo_slice,period_ns,1.25
-amo_slice,power_mw,168.866
+amo_slice,power_mw,28.3768
 amo_slice,setup_slack_ns,0.062323
 amo_slice,synth_cells,12120
 amo_slice,timed_endpoints,28252

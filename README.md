@@ -30,10 +30,10 @@ long side south.
 **The slice is not signed off.** Both partitions pass their whole sign-off
 run (`amo_bank` layout bank 12, `amo_order` order 8). The top `amo_slice`
 (layout top 28, [runs/amo_slice_request_pins.rst](runs/amo_slice_request_pins.rst))
-routes with no router fault, and its whole sign-off runs pass routing, LVS,
-DRC (in the windows the deck samples), IR drop, slack and clocks (the first
-run failed these on stale rows of the pending list alone, and the second had
-not finished its DRC when this was written). One
+routes with no router fault, and its second whole sign-off run passes 27
+checks, routing, LVS, DRC (in the windows the deck samples), IR drop, slack
+and clocks among them; `levels` failed because that run started together
+with the partitions' runs, before they had judged the GDS. One
 sign-off item stays open: 19 inputs of the top's scan enable tree are over
 the slew limit. The project's own checks add two misses: the top's own
 registers are clocked 28.1 ps before the slice's mean (limit 20 ps), and the
