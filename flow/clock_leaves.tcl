@@ -81,3 +81,130 @@ proc split_slow_clock_leaves {limit reach} {
   }
   return $count
 }
+
+# Leaves of a buffer tree with a far group of loads
+#
+# A tree parted by load count can give one leaf buffer two groups of loads
+# far apart: on layout top 28 a scan enable leaf drove a ring register
+# beside it and 13 strip registers 196 um south, through 1,450 um of wire,
+# with 951 ps of slew at sign-off (the flow's own timing read 281 ps there).
+# So the wire's length decides, not the flow's slew. On each leaf net named
+# by the pattern (one that drives no buffer), the loads are sorted along x
+# and along y, and where the widest gap exceeds the reach, the group farther
+# from the leaf buffer gets a copy of it among its loads. The copy takes its
+# input from the nearest pin of another net of the tree, so that no new long
+# wire arises. Returns the number of copies.
+proc tree_leaf_gap {loads axis} {
+  set sorted [lsort -real -index $axis $loads]
+  set cut 1
+  set widest -1
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  return [list $widest [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+}
+
+proc group_centre {members} {
+  set x 0.0
+  set y 0.0
+  foreach member $members {
+    set x [expr {$x + [lindex $member 1]}]
+    set y [expr {$y + [lindex $member 2]}]
+  }
+  return [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+}
+
+proc split_far_tree_leaves {pattern reach} {
+  set block [ord::get_db_block]
+  set reach [expr {$reach * [$block getDbUnitsPerMicron]}]
+  set tree_nets {}
+  foreach net [$block getNets] {
+    if {[string match $pattern [$net getName]]} {
+      lappend tree_nets $net
+    }
+  }
+  set count 0
+  foreach net $tree_nets {
+    set driver ""
+    set loads {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend loads [list $iterm $x $y]
+        if {[regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+          set leaf 0
+        }
+      }
+    }
+    if {$driver eq "" || !$leaf || [llength $loads] < 2} {
+      continue
+    }
+    set by_x [tree_leaf_gap $loads 1]
+    set by_y [tree_leaf_gap $loads 2]
+    lassign [expr {[lindex $by_x 0] >= [lindex $by_y 0] ? $by_x : $by_y}] gap low high
+    if {$gap <= $reach} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set far $high
+    foreach group [list $low $high] {
+      lassign [group_centre $group] gx gy
+      lassign [group_centre $far] fx fy
+      if {abs($gx - $driver_x) + abs($gy - $driver_y) > abs($fx - $driver_x) + abs($fy - $driver_y)} {
+        set far $group
+      }
+    }
+    lassign [group_centre $far] cx cy
+    # The nearest pin of another net of the tree feeds the copy
+    set source ""
+    set nearest 0
+    foreach other $tree_nets {
+      if {$other eq $net} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        lassign [$iterm getAvgXY] ok x y
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$source eq "" || $distance < $nearest} {
+          set source $other
+          set nearest $distance
+        }
+      }
+    }
+    # The copy comes in by insert_buffer, so that the incremental router
+    # routes its new net
+    set name "[$net getName]_far"
+    set held [list $net $source]
+    foreach member $far {
+      lappend held [[lindex $member 0] getInst]
+    }
+    set held [lmap object $held {expr {[$object isDoNotTouch] ? $object : [continue]}}]
+    foreach object $held {
+      $object setDoNotTouch 0
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set buffer [insert_buffer -buffer_cell [[$driver getMaster] getName] \
+      -load_pins [get_pins [lmap member $far {[lindex $member 0] getName}]] \
+      -location [list [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]] \
+      -buffer_name $name -net_name ${name}_net]
+    set copy [$block findInst [get_full_name $buffer]]
+    set copy_net [[$copy findITerm Y] getNet]
+    [$copy findITerm A] disconnect
+    [$copy findITerm A] connect $source
+    foreach object [concat $held [list $copy $copy_net]] {
+      $object setDoNotTouch 1
+    }
+    puts [format "tree leaves: %d of the %d loads of %s lie %.1f um apart from the rest and get %s, fed from %s %.1f um away" \
+      [llength $far] [llength $loads] [$net getName] [expr {$gap / double($dbu)}] [$copy getName] [$source getName] \
+      [expr {$nearest / double($dbu)}]]
+    incr count
+  }
+  return $count
+}

@@ -74,33 +74,10 @@ set worst_hold [sta::worst_slack -min]
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
   + [sta::max_fanout_violation_count]}]
 
-# Repair only what fails, and reroute the nets that changed
-if {$worst_setup < $ECO_SETUP_MARGIN || $worst_hold < $ECO_HOLD_MARGIN || $limits > 0 || [llength $bare_ports] > 0
-    || [llength $slow_clocks] > 0 || $clocks_apart > 0} {
-  remove_fillers
-  global_route -start_incremental
-  split_slow_clock_leaves $clock_slew_limit $clock_leaf_reach
-
-  # Delay the early partitions' clocks, ahead of the repairs, which then
-  # see the clocks as they will be
-  foreach clock $partition_clocks {
-    balance_partition_clocks $clock {}
-  }
-
-  # Buffer the bare ports and keep the buffers through the repairs below.
-  # Sign-off wants a buffer at a port that a partition's pin drives too, so
-  # the wire between them, kept as drawn so far, is freed first.
-  foreach name $bare_ports {
-    [$block findNet $name] setDoNotTouch 0
-    set buffer [insert_buffer -buffer_cell $PORT_BUFFER -net [get_nets $name] \
-      -buffer_name port_buffer -net_name port_buffer_net]
-    set_dont_touch $buffer
-  }
-  if {![info exists ECO_REPAIR_DESIGN] || $ECO_REPAIR_DESIGN} {
-    repair_design
-  }
-  repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
-  repair_hold_keeping_ports $ECO_HOLD_MARGIN
+# Legalize the changed cells, reroute the changed nets, fill, and time the
+# extracted wires again
+proc route_changes {} {
+  global ROUTE_END_ITERATION FILL_CELLS report_dir rules
   detailed_placement
   global_route -end_incremental
   detailed_route -droute_end_iter $ROUTE_END_ITERATION \
@@ -119,8 +96,73 @@ if {$worst_setup < $ECO_SETUP_MARGIN || $worst_hold < $ECO_HOLD_MARGIN || $limit
   check_placement -verbose
   extract_parasitics -for_timing -ext_model_file $rules
   read_constraints_again
+}
+
+# Repair only what fails, and reroute the nets that changed
+if {$worst_setup < $ECO_SETUP_MARGIN || $worst_hold < $ECO_HOLD_MARGIN || $limits > 0 || [llength $bare_ports] > 0
+    || [llength $slow_clocks] > 0 || $clocks_apart > 0} {
+  remove_fillers
+  global_route -start_incremental
+  split_slow_clock_leaves $clock_slew_limit $clock_leaf_reach
+  if {[info exists TREE_LEAF_GAP]} {
+    foreach {pattern reach} $TREE_LEAF_GAP {
+      split_far_tree_leaves $pattern $reach
+    }
+  }
+
+  # Delay the early partitions' clocks, ahead of the repairs, which then
+  # see the clocks as they will be
+  foreach clock $partition_clocks {
+    balance_partition_clocks $clock {}
+  }
+
+  # Buffer the bare ports and keep the buffers through the repairs below.
+  # Sign-off wants a buffer at a port that a partition's pin drives too, so
+  # the wire between them, kept as drawn so far, is freed first.
+  foreach name $bare_ports {
+    [$block findNet $name] setDoNotTouch 0
+    set buffer [insert_buffer -buffer_cell $PORT_BUFFER -net [get_nets $name] \
+      -buffer_name port_buffer -net_name port_buffer_net]
+    set_dont_touch $buffer
+  }
+  # Take out the hold buffers that the balanced clocks no longer need
+  if {[info exists ECO_HOLD_KEPT]} {
+    remove_surplus_hold_buffers $ECO_HOLD_KEPT $ECO_HOLD_REACH
+  }
+  if {![info exists ECO_REPAIR_DESIGN] || $ECO_REPAIR_DESIGN} {
+    repair_design
+  }
+  repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
+  repair_hold_keeping_ports $ECO_HOLD_MARGIN
+  route_changes
   foreach clock $partition_clocks {
     report_clock_means [level_clock_means $clock] "of $clock, after the repair"
+  }
+
+  # The balance above timed the nets that it changed on estimates. Where
+  # the extracted wires leave the levels apart again, balance once more on
+  # them, repair hold, and route again.
+  set rounds [expr {[info exists PARTITION_CLOCK_ECO_ROUNDS] ? $PARTITION_CLOCK_ECO_ROUNDS : 1}]
+  for {set round 1} {$round < $rounds} {incr round} {
+    set apart {}
+    foreach clock $partition_clocks {
+      if {[clock_means_spread [level_clock_means $clock]] > $PARTITION_CLOCK_TOLERANCE / 2.0} {
+        lappend apart $clock
+      }
+    }
+    if {[llength $apart] == 0} {
+      break
+    }
+    remove_fillers
+    global_route -start_incremental
+    foreach clock $apart {
+      balance_partition_clocks $clock {}
+    }
+    repair_hold_keeping_ports $ECO_HOLD_MARGIN
+    route_changes
+    foreach clock $apart {
+      report_clock_means [level_clock_means $clock] "of $clock, after balance round [expr {$round + 1}]"
+    }
   }
 } else {
   puts "nothing to repair"

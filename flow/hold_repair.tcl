@@ -43,3 +43,97 @@ proc repair_hold_keeping_ports {margin} {
   foreach inst $insts { $inst setDoNotTouch 0 }
   foreach net $nets { $net setDoNotTouch 0 }
 }
+
+# Hold buffers that no longer serve
+#
+# Hold repair before the routed top's clock balance works on the clocks as
+# they were then: its buffers on a path whose clocks were later evened out
+# keep their delay. A buffer that hold repair added (named hold*) is taken
+# out where the hold slack at its loads stays at least the kept margin
+# without it, and put back where it does not. Only buffers whose output net
+# is short and joins no port are tried, so that their driver takes no long
+# wire. Buffers ahead of a scan input, a partition's scan pin or a scan port
+# are kept, since the shift mode's hold is not timed in this session.
+proc serves_scan {net} {
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_* [$bterm getName]]} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI" || $pin eq "SE" || [string match scan_* $pin]} {
+      return 1
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && [serves_scan [[$inst findITerm Y] getNet]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc pins_hold_slack {iterms} {
+  set slack 1e9
+  foreach iterm $iterms {
+    set pin [get_pins [$iterm getName]]
+    set slack [expr {min($slack, [get_property $pin slack_min_rise], [get_property $pin slack_min_fall])}]
+  }
+  return $slack
+}
+
+proc remove_surplus_hold_buffers {kept reach} {
+  set block [ord::get_db_block]
+  set reach [expr {$reach * [$block getDbUnitsPerMicron]}]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+        && ![$inst isDoNotTouch]} {
+      lappend names [$inst getName]
+    }
+  }
+  set removed 0
+  set restored 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [$input isDoNotTouch] || [$output isDoNotTouch]
+        || [llength [$input getBTerms]] > 0 || [llength [$output getBTerms]] > 0} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set box [$output getTermBBox]
+    if {[llength $loads] == 0 || [$box dx] + [$box dy] > $reach || [serves_scan $output]} {
+      continue
+    }
+    if {[pins_hold_slack [list [$inst findITerm Y]]] < $kept} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set load_names [lmap iterm $loads {$iterm getName}]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    if {[pins_hold_slack $loads] < $kept} {
+      insert_buffer -buffer_cell $master -load_pins [get_pins $load_names] \
+        -buffer_name hold_kept -net_name hold_kept_net
+      incr restored
+    } else {
+      incr removed
+    }
+  }
+  puts "hold buffers: $removed of [llength $names] taken out, $restored put back"
+  return $removed
+}

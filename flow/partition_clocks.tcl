@@ -144,23 +144,9 @@ proc report_clock_means {means title} {
 
 # Size the cell that drives a partition's pin so that the partition's
 # registers come nearest to the aim, keeping the pin's slew within the
-# tree's limit. A driver with other loads first gets a buffer of its own at
-# the pin, and a held one is freed, so that legalization can make room for a
-# larger size. Returns the partition's mean.
-proc size_pin_driver {iterm clock aim refresh} {
+# tree's limit, and return {size miss mean}.
+proc best_pin_driver_size {driver iterm clock aim refresh} {
   global PARTITION_CLOCK_SIZES CTS_MAX_SLEW
-  set block [ord::get_db_block]
-  set net [$iterm getNet]
-  set driver [net_driver $net]
-  set name [[$iterm getInst] getName]
-  if {$driver eq "" || [llength [$net getITerms]] > 2 || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-    set buffer [insert_buffer -buffer_cell [lindex $PARTITION_CLOCK_SIZES end] -load_pins [get_pins [$iterm getName]] \
-      -buffer_name ${name}_clock -net_name ${name}_clock_net]
-    set driver [$block findInst [get_full_name $buffer]]
-  }
-  if {[$driver isFixed]} {
-    $driver setPlacementStatus PLACED
-  }
   set best {}
   foreach size $PARTITION_CLOCK_SIZES {
     $driver swapMaster [[ord::get_db] findMaster $size]
@@ -176,6 +162,107 @@ proc size_pin_driver {iterm clock aim refresh} {
   }
   $driver swapMaster [[ord::get_db] findMaster [lindex $best 0]]
   {*}$refresh
+  return $best
+}
+
+# Move a driver's input one level up the tree, to the net that feeds the
+# buffer that feeds it now, and return that buffer. A buffer fed straight
+# from a port is left, and so is a driver whose input has no buffer ahead.
+proc climb_pin_driver {driver} {
+  set input [$driver findITerm A]
+  set parent [net_driver [$input getNet]]
+  if {$parent eq "" || ![regexp {^(BUF|CKBUF|HB)} [[$parent getMaster] getName]]} {
+    return ""
+  }
+  set upper [[$parent findITerm A] getNet]
+  if {$upper eq "NULL" || [llength [$upper getBTerms]] > 0} {
+    return ""
+  }
+  $input disconnect
+  $input connect $upper
+  return $parent
+}
+
+# Size the cell that drives a partition's pin so that the partition's
+# registers come nearest to the aim. A driver with other loads first gets a
+# buffer of its own at the pin, and a held one is freed, so that
+# legalization can make room for a larger size; one further than
+# PARTITION_CLOCK_REACH from the pin is replaced by one beside it. Where
+# the largest size still leaves the partition later than the aim by more
+# than half the tolerance, and climbing is allowed, the driver takes its
+# input from one level further up the tree, as long as each level brings
+# the partition nearer. Returns the partition's mean.
+proc size_pin_driver {iterm clock aim refresh {climb 0}} {
+  global PARTITION_CLOCK_SIZES PARTITION_CLOCK_TOLERANCE PARTITION_CLOCK_REACH
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set driver [net_driver $net]
+  set name [[$iterm getInst] getName]
+  if {$driver eq "" || [llength [$net getITerms]] > 2 || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    set buffer [insert_buffer -buffer_cell [lindex $PARTITION_CLOCK_SIZES end] -load_pins [get_pins [$iterm getName]] \
+      -buffer_name ${name}_clock -net_name ${name}_clock_net]
+    set driver [$block findInst [get_full_name $buffer]]
+  }
+  if {[$driver isFixed]} {
+    $driver setPlacementStatus PLACED
+  }
+  # A driver that the tree builder legalized far from the pin, into another
+  # row channel, gives way to a buffer beside the pin, just outside the
+  # partition's edge, fed from the far driver's input; the detailed placement
+  # after the repairs legalizes it. A moved cell would keep its old wires'
+  # parasitics, where a changed net gets new estimates.
+  lassign [$iterm getAvgXY] ok pin_x pin_y
+  lassign [$driver getLocation] driver_x driver_y
+  set dbu [$block getDbUnitsPerMicron]
+  if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) > $PARTITION_CLOCK_REACH * $dbu} {
+    set edge [[$iterm getInst] getBBox]
+    set step [expr {2.0 * $dbu}]
+    set x $pin_x
+    set y $pin_y
+    if {$pin_y >= [$edge yMax]} {
+      set y [expr {$pin_y + $step}]
+    } elseif {$pin_y <= [$edge yMin]} {
+      set y [expr {$pin_y - $step}]
+    } elseif {$pin_x >= [$edge xMax]} {
+      set x [expr {$pin_x + $step}]
+    } else {
+      set x [expr {$pin_x - $step}]
+    }
+    set far $driver
+    set far_name [$far getName]
+    set buffer [insert_buffer -buffer_cell [[$far getMaster] getName] -load_pins [get_pins [$iterm getName]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name ${name}_clock -net_name ${name}_clock_net]
+    set driver [$block findInst [get_full_name $buffer]]
+    set far_input [[$far findITerm A] getNet]
+    set far_output [[$far findITerm Y] getNet]
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $far_input
+    odb::dbInst_destroy $far
+    odb::dbNet_destroy $far_output
+    puts [format "partition clocks: %s at (%.1f, %.1f) gives way to %s beside the pin at (%.1f, %.1f)" \
+      $far_name [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}] [$driver getName] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  set best [best_pin_driver_size $driver $iterm $clock $aim $refresh]
+  for {set level 0} {$level < $climb && [lindex $best 2] ne ""
+      && [lindex $best 2] > $aim + $PARTITION_CLOCK_TOLERANCE / 2.0} {incr level} {
+    set below [[$driver findITerm A] getNet]
+    set parent [climb_pin_driver $driver]
+    if {$parent eq ""} {
+      break
+    }
+    set tried [best_pin_driver_size $driver $iterm $clock $aim $refresh]
+    if {[lindex $tried 2] eq "" || [lindex $tried 1] >= [lindex $best 1]} {
+      [$driver findITerm A] disconnect
+      [$driver findITerm A] connect $below
+      set best [best_pin_driver_size $driver $iterm $clock $aim $refresh]
+      break
+    }
+    puts [format "partition clocks: %s's driver %s now takes its input ahead of %s" $name [$driver getName] \
+      [$parent getName]]
+    set best $tried
+  }
   set mean [lindex [partition_mean $iterm $clock] 1]
   puts [format "partition clocks: %s takes its clock from %s, a %s, at %.1f ps" $name [$driver getName] \
     [lindex $best 0] $mean]
@@ -185,14 +272,15 @@ proc size_pin_driver {iterm clock aim refresh} {
 # Bring each partition's registers within the tolerance of the slice's mean.
 # Only delay can be added at a partition's pin, so the latest level sets the
 # aim. A partition that is later than the level's own registers by more than
-# half the tolerance is first sped up by a larger driver at its pin. Each
+# half the tolerance is first sped up by a larger driver at its pin, fed
+# from up to PARTITION_CLOCK_CLIMB levels further up the tree. Each
 # early partition then gets delay cells ahead of its pin, one at a time until
 # it reaches the aim, and the cell next to the pin is sized to come nearest
 # to it. A first cell there adds 35 to 45 ps at SS, a further one about
 # 22 ps, and the size of the last one moves the registers by up to 18 ps.
 # The refresh command updates the parasitics after each change.
 proc balance_partition_clocks {clock refresh} {
-  global level PARTITION_CLOCK_TOLERANCE PARTITION_CLOCK_CELLS CLOCK_DELAY_CELL
+  global level PARTITION_CLOCK_TOLERANCE PARTITION_CLOCK_CELLS CLOCK_DELAY_CELL PARTITION_CLOCK_CLIMB
   set half [expr {$PARTITION_CLOCK_TOLERANCE / 2.0}]
   set pins {}
   foreach entry [lindex [clock_tree_walk] 1] {
@@ -210,7 +298,8 @@ proc balance_partition_clocks {clock refresh} {
   # Speed up the partitions that are too late for the level's registers
   dict for {name iterm} $pins {
     if {[lindex [dict get $means $name] 1] > $own + $half} {
-      dict set means $name [lreplace [dict get $means $name] 1 1 [size_pin_driver $iterm $clock $own $refresh]]
+      dict set means $name [lreplace [dict get $means $name] 1 1 \
+        [size_pin_driver $iterm $clock $own $refresh $PARTITION_CLOCK_CLIMB]]
       incr changed
     }
   }

@@ -84,6 +84,21 @@ set PARTITION_CLOCK_BUFFER BUFx12_ASAP7_75t_R
 set PARTITION_CLOCK_TOLERANCE 20
 set PARTITION_CLOCK_ROUNDS 4
 set PARTITION_CLOCK_CELLS 8
+# The north banks' pins hang at the tree's leaves and came 28 to 33 ps after
+# the top's own registers with their largest driver, so every other level
+# was delayed to them and the top's own registers stayed 28.1 ps early (flat
+# at SS, layout top 28). Their driver may take its input up to this many
+# levels further up the tree.
+set PARTITION_CLOCK_CLIMB 3
+# The repair times the nets that its balance changed on estimates, and a
+# bank came out 23 ps early on the extracted wires (trial s24 on top 28):
+# where the levels lie apart again, it balances once more on them.
+set PARTITION_CLOCK_ECO_ROUNDS 2
+# The tree builder left the north banks' pin drivers 121 and 128 um from
+# their pins, in the row channel's far ends, with 130 um of wire back
+# (layout top 28). A pin's driver further than this (um) gives way to a
+# buffer beside the pin.
+set PARTITION_CLOCK_REACH 20
 set PARTITION_CLOCK_SIZES {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R
   BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 
@@ -104,6 +119,14 @@ set CLOCK_TRUNK_LAYERS M5-M7
 # 1,073 violations there. The repair of the routed top mends setup and hold
 # alone.
 set ECO_REPAIR_DESIGN 0
+# 6,522 delay cells stood on the routed top 28, most of them on the reissue
+# payload from u_order to the strip's hold register, and 4,481 of them at
+# paths with more than 100 ps of hold slack at FF, left from repairs on the
+# clocks before the routed balance. The repair of the routed top takes out
+# each one whose loads keep this much hold slack (ps) without it, where its
+# output net spans at most ECO_HOLD_REACH (um) (hold_repair.tcl).
+set ECO_HOLD_KEPT 40
+set ECO_HOLD_REACH 20
 # The top's clock moves by up to 90 ps between the tree and the routed layout,
 # so its port budgets are read again on the extracted wires (eco.tcl).
 set SDC_AFTER_EXTRACTION 1
@@ -118,3 +141,12 @@ set SCAN_CHAINS {core_clk {20 21 22 23} hclk {24}}
 set SCAN_BRANCH_BUFFER BUFx12_ASAP7_75t_R
 set SCAN_ROOT_BUFFER BUFx16f_ASAP7_75t_R
 set SCAN_ROOT_FANOUT 4
+# Parting the loads by count alone gave one leaf of 13 strip registers and a
+# ring register 196 um north of them: its BUFx4 drove 1,450 um of wire and
+# left 951 ps of slew at the strip's registers (layout top 28). Parting the
+# tree's groups by their spread instead, or gathering far loads into the
+# nearest group, made global routing fail (trials s25 and s28), so the tree
+# stays as built and the repair of the routed top gives each leaf net whose
+# loads lie further apart than this (um) a copy of its leaf buffer among the
+# far group (clock_leaves.tcl).
+set TREE_LEAF_GAP {scan_en_* 60}
