@@ -127,13 +127,20 @@ $(addprefix signoff-bench-,$(LEVELS)): signoff-bench-%:
 	signoff run signoff/$*.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/$*.ci
 
 # Whole sign-off of every level, and the project's own checks of the layout
-# The partitions go first: the top's synthesis reads their timing views, and
-# the sign-off of the top needs theirs to have passed. Each make call below
-# starts anew, so that it sees the views that the one before it wrote.
+# The partitions go first, side by side: the top's synthesis reads their
+# timing views, and the sign-off of the top needs theirs to have passed. Each
+# make call below starts anew, so that it sees the views that the one before
+# it wrote. The own checks that read only the layout run beside the top's
+# sign-off; those that read its results run after it. Every step runs,
+# and the target fails where any of them did.
 # SIGNOFF_RECORD=--record writes each run's figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
-SIGNOFF_OWN    := scan-shift figures flat-timing reset-xcheck ir-levels partition-budgets bump-sources \
+SIGNOFF_PARTITION_CORES ?= 7
+SIGNOFF_TOP_CORES       ?= 10
+SIGNOFF_OWN_LAYOUT := scan-shift reset-xcheck partition-budgets bump-sources \
   $(addprefix check-floorplan-,$(LEVELS))
+SIGNOFF_OWN_RUNS   := figures flat-timing ir-levels
+SIGNOFF_OWN        := $(SIGNOFF_OWN_LAYOUT) $(SIGNOFF_OWN_RUNS)
 
 .PHONY: signoff layout $(addprefix signoff-,$(LEVELS))
 layout:
@@ -144,10 +151,11 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out build/signoff/$* $(SIGNOFF_RECORD)
 
 signoff: layout
-	$(MAKE) signoff-amo_bank
-	$(MAKE) signoff-amo_order
-	$(MAKE) signoff-amo_slice
-	$(MAKE) -k $(SIGNOFF_OWN)
+	@status=0; \
+	$(MAKE) -k -j2 $(addprefix signoff-,$(PARTITIONS)) SIGNOFF_CORES=$(SIGNOFF_PARTITION_CORES) || status=1; \
+	$(MAKE) -k -j3 signoff-amo_slice $(SIGNOFF_OWN_LAYOUT) SIGNOFF_CORES=$(SIGNOFF_TOP_CORES) || status=1; \
+	$(MAKE) -k $(SIGNOFF_OWN_RUNS) || status=1; \
+	exit $$status
 
 # Protocol models
 .PHONY: model
