@@ -8,11 +8,11 @@ from collections import Counter, defaultdict
 
 # Name prefixes of the cells that layout adds, by step
 ADDED = [
-    ("hold buffer", re.compile(r"^hold\d+$")),
+    ("hold buffer", re.compile(r"^hold(_kept)?\d+$")),
     ("timing repair", re.compile(r"^(rebuffer|split|clone)\d+$")),
     ("slew and length repair", re.compile(r"^(load_slew|max_length|wire|max_cap|fanout)\d+$")),
     ("port buffer", re.compile(r"^(input|output)\d+$|^port_buffer")),
-    ("clock tree", re.compile(r"^(clkbuf|clkload|clock_|cts_)")),
+    ("clock tree", re.compile(r"^(clkbuf|clkload|clock_|cts_)|^u_(bank\d|order)_clock(_delay)?\d*$")),
     ("scan", re.compile(r"^scan_")),
     ("tap", re.compile(r"^(TAP|tap)")),
 ]
