@@ -482,6 +482,19 @@ within 5% of the period (62.5 ps) of the mean clock arrival, and the port
 budgets, which count from that mean, need no allowance for insertion delay.
 ``hclk`` has a local tree in the north band, where all its registers are.
 
+Routing moves the partitions' clock pins' arrivals, so the repair of the
+routed top balances the levels again on the extracted wires. It takes each
+partition's mean insertion at the slew of its pin from the partition's
+routed layout, and aims every level at the latest one. A partition later
+than the top's own registers gets a larger driver at its pin; a driver that
+the tree builder left over 20 um from the pin gives way to one beside it,
+and the driver may take its input up to three levels higher in the tree.
+Early partitions then get delay cells ahead of their pins. The nets that
+this changes are timed on estimates, so where the extracted wires leave the
+levels apart again, a second round balances them on those wires. On layout
+top 29 every level's mean lies within 2.9 ps of the slice's, in the flow's
+own timing at SS.
+
 Clock gates are the kit's ICG cell behind ``clock_gate``, with the test enable
 on ``scan_en``. The ring's registers are never gated.
 
@@ -571,7 +584,12 @@ By the same estimate, the top's core-domain chains hold about 4,310
 flip-flops (ring 1,152,
 ``u_request`` 2,776, counters 330, the rest in the handshakes and
 synchronizers). One load of the longest chain takes about 1,360 shift cycles,
-14 us at 100 MHz. ``scan_en`` gets a buffer tree of its own.
+14 us at 100 MHz. ``scan_en`` gets a buffer tree of its own, built over its
+placed loads by count. Where a leaf's loads stand in two groups over 60 um
+apart, the repair of the routed top gives the far group a copy of the leaf
+buffer, fed from the nearest net of the tree: sign-off's timing of a long
+resistive net gives about three times the flow's slew at its far pins, so
+the wire's length decides there.
 
 
 Power
