@@ -208,3 +208,28 @@ proc split_far_tree_leaves {pattern reach} {
   }
   return $count
 }
+
+# Check the wires of a tree's nets after routing. A net whose wire is longer
+# than four times the half-perimeter of its pins plus 100 um has been routed
+# round a detour, as a copied leaf's net was in trials with other
+# constraints (1,453 um for a group of 72 by 4 um): the stage then stops.
+proc check_tree_wires {pattern} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set long {}
+  foreach net [$block getNets] {
+    if {![string match $pattern [$net getName]] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set box [$net getTermBBox]
+    set span [expr {([$box dx] + [$box dy]) / double($dbu)}]
+    set length [expr {[[$net getWire] getLength] / double($dbu)}]
+    if {$length > 4 * $span + 100} {
+      lappend long [format "%s %.1f um of wire for %.1f um of pins" [$net getName] $length $span]
+    }
+  }
+  if {[llength $long] > 0} {
+    error "tree nets routed round a detour: [join $long {; }]"
+  }
+  puts "tree wires: no net of $pattern is routed round a detour"
+}

@@ -168,6 +168,12 @@ if {$worst_setup < $ECO_SETUP_MARGIN || $worst_hold < $ECO_HOLD_MARGIN || $limit
   puts "nothing to repair"
 }
 
+if {[info exists TREE_LEAF_GAP]} {
+  foreach {pattern reach} $TREE_LEAF_GAP {
+    check_tree_wires $pattern
+  }
+}
+
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
   > [file join $report_dir eco_setup_paths.rpt]
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 \
