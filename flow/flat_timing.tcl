@@ -134,6 +134,34 @@ foreach check $checks {
     >> ${prefix}_violations.rpt
 }
 
+# Name the worst path between partitions, from an output pin of one to an
+# input pin of another, and the worst path from or to a port of the slice
+proc worst_path {check args} {
+  with_output_to_variable text {report_checks -path_delay $check {*}$args -digits 1}
+  if {![regexp {Startpoint: (\S+)} $text -> start] || ![regexp {Endpoint: (\S+)} $text -> end]
+      || ![regexp {(-?[0-9.]+)\s+slack} $text -> slack]} {
+    error "flat_timing: no path for report_checks -path_delay $check $args"
+  }
+  return [list $slack $start $end $text]
+}
+set partition_cells [get_cells [concat {*}[dict values $instances]]]
+set partition_outputs [get_pins -of_objects $partition_cells -filter "direction == output"]
+set partition_inputs [get_pins -of_objects $partition_cells -filter "direction == input"]
+set paths [open ${prefix}_paths.rpt w]
+foreach check $checks {
+  set side [dict get {max setup min hold} $check]
+  set between [worst_path $check -through $partition_outputs -through $partition_inputs]
+  set from_port [worst_path $check -from [all_inputs]]
+  set to_port [worst_path $check -to [all_outputs]]
+  set port [expr {[lindex $from_port 0] <= [lindex $to_port 0] ? $from_port : $to_port}]
+  foreach {name path} [list between_partitions $between port $port] {
+    lassign $path slack start end text
+    lappend lines [format "%-28s %.1f from %s to %s" ${side}_${name}_ps $slack $start $end]
+    puts $paths "Worst $side path, $name\n$text"
+  }
+}
+close $paths
+
 # Measure skew and insertion over every level's registers at the slow corner
 if {$corner eq "SS"} {
   source scripts/clock_latency.tcl
