@@ -44,6 +44,16 @@ to east, east and west south to north) with layer and place.
    * - pin order
      - the order of the pins along each edge
 
+Each file of ``build/views/LEVEL/`` comes from ``make views-LEVEL``, which
+first builds the level's layout if it is not up to date; ``make layout``
+makes all three levels' views, and ``make signoff`` makes them and then
+signs each level off. ``partition_budgets.sdc`` stands beside each
+partition's views, with the budgets that its SDC files apply.
+
+The SPEF is one file for all three corners: the kit's extraction rules have
+a single corner, and the sign-off runs' SS, TT and FF files from those rules
+are equal (same checksum on layout top 28).
+
 Timing figures that rest on the SRAM macros come from a typical-only view and
 are estimates.
 
@@ -98,6 +108,18 @@ The slice has ``scan_en``, ``scan_in[24:0]`` and ``scan_out[24:0]``. Bits
 [23:0] are ``core_clk`` chains and bit 24 is the ``hclk`` chain. The budget is
 2.0 ns each way at 100 MHz. In functional mode hold ``scan_en`` at 0. The
 chain order and lengths come with the netlist.
+
+
+Write-data ring
+---------------
+
+The 576-bit write-data ring passes through two register stages, each a
+column of 576 flip-flops placed by script in the north band (y = 232.5 to
+258.9 um): stage 1 at x = 166.6 to 179.9 um and stage 2, whose outputs are
+``ring_out``, at x = 340.6 to 353.2 um (layout top 29). ``ring_in`` enters
+on the west edge and ``ring_out`` leaves on the east edge, so the ring adds
+two cycles of latency and each leg is about 173 um. Its port budgets are
+625 ps in and 650 ps out from the mean clock arrival.
 
 
 Power
@@ -210,7 +232,7 @@ read, parasitics older than their layout, and a budget that is not kept. ``reiss
 in ``tests/cases/partition_budgets_*.sdc`` and passes only when each copy
 adds a finding.
 
-.. list-table:: Margin of each port group on layout top 28, budget less the top's worst pin (ps)
+.. list-table:: Margin of each port group on layout top 29, budget less the top's worst pin (ps)
    :header-rows: 1
    :widths: 28 12 12 12 12 12
 
@@ -221,102 +243,130 @@ adds a finding.
      - ``u_bank3``
      - ``u_order``
    * - bank ``issue_*`` (in)
-     - 65.7
-     - 158.5
-     - 73.1
-     - 165.4
+     - 61.4
+     - 157.3
+     - 71.8
+     - 159.5
      -
    * - bank ``rec_*`` (out)
-     - 249.4
-     - 254.7
-     - 285.2
-     - 288.2
+     - 257.5
+     - 258.6
+     - 288.8
+     - 296.4
      -
    * - bank ``sweep_busy`` (out)
-     - 293.5
-     - 210.1
-     - 109.3
-     - 213.3
+     - 332.4
+     - 244.9
+     - 143.5
+     - 252.3
      -
    * - ``core_rst_n`` (in)
-     - 92.9
-     - -132.3
-     - 113.0
-     - 62.7
-     - 217.4
+     - 53.7
+     - -171.1
+     - 78.6
+     - 23.6
+     - 178.8
    * - ``scan_in`` (in)
-     - 34.5
-     - -239.6
-     - 52.8
-     - -226.5
-     - 156.0
+     - -4.9
+     - -274.4
+     - 18.2
+     - -265.3
+     - 117.2
    * - ``scan_out`` (out)
-     - -280.2
-     - -77.6
-     - -346.8
-     - -258.9
-     - -161.3
+     - -241.1
+     - -42.6
+     - -312.3
+     - -220.6
+     - -122.6
    * - order ``rec*_*`` (in)
      -
      -
      -
      -
-     - 76.6
+     - 79.3
    * - order ``reissue_*`` (out)
      -
      -
      -
      -
-     - 103.9
+     - 107.5
    * - order ``rsp_*`` (out)
      -
      -
      -
      -
-     - -331.2
+     - -262.5
    * - order ``park_event``, ``wake_event`` (out)
      -
      -
      -
      -
-     - 149.7
+     - 188.3
 
-On layout top 28 the registers' mean clock arrivals were 610.4 ps at
-``u_bank0``, 613.2 ps at ``u_bank1``, 609.3 ps at ``u_bank2``, 610.2 ps at
-``u_bank3`` and 605.6 ps at ``u_order``, after the repair of the routed top
-evened them out (on layout top 11 they had spread from 477.0 to 555.1 ps).
+The figures are those of ``make partition-budgets`` on layout top 29 (the
+layout that ``make signoff`` built from a fresh clone of ``b219873``; the
+record is in the run folder, Scan enable slews and clock balance). On
+layout top 29 the repair of the routed top brought every level's mean clock
+arrival within 2.9 ps of the slice's mean of 571.1 ps at SS, in the flow's
+own timing of the extracted wires: 570.0 ps at the top's own registers,
+568.2 ps at ``u_bank0``, 572.3 ps at ``u_bank1``, 572.1 ps at ``u_bank2``,
+572.3 ps at ``u_bank3`` and 571.5 ps at ``u_order`` (on layout top 28 the
+top's own registers had been 29.1 ps early).
 
 The issue, record, reissue, event and sweep budgets hold at every place. The
-top misses three, and each stays open until the top is fixed:
+top misses three, and each stays open:
 
-* The scan ports of the banks miss at every place but two, by up to 346.8 ps
-  at ``u_bank2``'s ``scan_out``. The banks' scan pins lie on their north
-  edges, 80 to 270 um from the slice's scan ports at the north centre, and
-  the nets pass chains of ``BUFx2`` that repair added for slew. The top's
-  own constraints see only its 250 ps at the ports and the banks' short scan
-  paths inside, so these nets keep over 200 ps of slack in the top's timing
-  and nothing drives them harder. ``u_order``'s ``scan_out`` misses by
-  161.3 ps the same way.
-* ``rsp_*`` misses at all 531 pins, by up to 331.2 ps. The top's own port
-  budget counts from the top's mean arrival, which the repair's balance left
-  about 35 ps before ``u_order``'s, and hold repair in the route stage has
-  put delay cells (``HB1xp67``, ``HB2xp67``) on most of these paths. On
-  layout top 11 those ports kept at least 80.8 ps of hold slack at FF with
-  the cells in place: the route stage chose the top's reference register on
-  the wires before routing, so the cells answer a miss that the routed
-  layout does not have.
-* ``core_rst_n`` of ``u_bank1`` arrives 132.3 ps late. Its net runs from
-  ``u_reset`` in the north band to the south-west bank's north edge.
+* The scan ports of the banks miss at most places, by up to 312.3 ps at
+  ``u_bank2``'s ``scan_out``, and ``u_order``'s ``scan_out`` by 122.6 ps. The
+  banks' scan pins lie on their north edges, 80 to 270 um from the slice's
+  scan ports at the north centre, and the nets pass chains of ``BUFx2``
+  that repair added for slew, and the delay cells that shift needs for hold
+  at FF. The top's own constraints see only its 250 ps at the ports and the
+  banks' short scan paths inside, so these nets keep slack in the top's
+  timing and nothing drives them harder. The repair of the routed top keeps
+  every delay cell ahead of a scan pin, since it times only ``func``.
+* ``rsp_*`` misses by up to 262.5 ps (331.2 ps on top 28). The repair of
+  the routed top now takes out the delay cells that the balanced clocks no
+  longer need (4,513 of 6,768), but it leaves a cell whose output net spans
+  over 20 um, and on the worst path of the trial of top 28, to
+  ``rsp_tag[11]``, an ``HB3xp67`` drives the wire to the port buffer
+  (132.6 ps) after a chain of five repair buffers from ``u_order``'s pin.
+* ``core_rst_n`` of ``u_bank1`` arrives 171.1 ps late (132.3 ps on top 28).
+  Its net runs from ``u_reset`` in the north band to the south-west bank's
+  north edge.
 
-Two cures were tried for the scan and response paths and not kept. A
-constraint file for the layout flow that gives each partition pin the
-budget's required time (as input and output delays on the pins, from a top
-register as reference) met every budget on layout top 11 when it was read
-from setup repair in the route stage on, but read before the first repair
-it made global routing fail; reading the constraints again after the
-route stage's wire estimate (top 22) left setup at -416.6 ps.
+Four cures were tried for the scan and response paths. A constraint file
+for the layout flow that gives each partition pin the budget's required time
+(as input and output delays on the pins, from a top register as reference)
+met every budget on layout top 11 when it was read from setup repair in the
+route stage on, but read before the first repair it made global routing
+fail, and on the current floorplan (trial s32) the same setup repair took
+out 9,846 buffers and overflowed the incremental global route; reading the constraints again after the route stage's wire estimate
+(top 22) left setup at -416.6 ps; taking out surplus delay cells (top 29)
+gained 68.7 ps on ``rsp_*`` and left the scan ports much as they were. The
+budgets read as setup constraints in the repair of the routed top (trials
+s31 to s36) brought ``rsp_*`` to -76.7 ps and the worst scan port to
+-165.9 ps by resizing alone, but were not kept: the copied scan enable
+leaf's net then came out routed round a detour each time.
 
 Note that the record channel between the banks and ``u_order`` held as a
 pair on layout top 11 with only 5.6 ps to spare. The two budgets leave 60 ps
 between them for the channel, and the channel and the clock offset between a
-bank and ``u_order`` took the rest. This was not measured on layout top 28.
+bank and ``u_order`` took the rest. This was not measured on layout top 29.
+
+
+Known limits
+------------
+
+* The SRAM macros have one typical timing view, which every corner reads:
+  timing figures that rest on them are estimates.
+* Sign-off's DRC deck checks a sample of 10 um windows, a fifth of the
+  top's 1,431 (287); further seeds draw other windows. The README names the
+  windows that the runs of this release checked.
+* The top misses three of the partitions' port budgets (section Partition
+  budgets); they stand in the project's pending list with their figures.
+* The layout flow's timing gives a long resistive net about a third of the
+  slew that sign-off's gives at its far pins (281.4 ps against 951.3 ps on
+  one scan enable net of layout top 28, on the same parasitics). Nets whose
+  slew only sign-off judges, such as the scan enable tree, are therefore
+  built and repaired by their geometry.

@@ -533,3 +533,79 @@ the utilization of the core. The inputs are the working tree on top of
      - 0
      - 5,420 (68.9%), 49,854 cells
      - whole sign-off run (Top sign-off, in this folder)
+   * - top s22
+     - top 28's placement; leaves parted at their widest gap over 40 um; the
+       climb of a late partition's pin driver
+     - ``final``
+     - -21.4
+     - -
+     - 4.4
+     - 0
+     - 0
+     - -
+     - two scan enable branches of 482 and 505 um (Scan enable slews and
+       clock balance, in this folder)
+   * - top s25
+     - s22 with branches parted at their widest gap over 100 um
+     - ``8_global_route``
+     - -
+     - -
+     - -
+     - failed
+     - -
+     - -
+     -
+   * - top s28
+     - top 28's placement; a far load joins the nearest leaf (11 loads)
+     - ``8_global_route``
+     - -
+     - -
+     - -
+     - failed
+     - -
+     - -
+     -
+   * - top s30
+     - top 28's filled layout repaired by the committed flow (``56c7d73``):
+       far leaves get a copy of their buffer, pin drivers beside the pins,
+       surplus hold buffers out, a second clock round
+     - ``final``
+     - 17.5
+     - 0
+     - 13.7
+     - 0
+     - 0
+     - 5,164 (68.7%), 46,798 cells
+     - the same layout as top 29
+   * - top s31 to s36
+     - s30 with the partitions' budgets in the repair
+     - ``final``
+     - 5.8
+     - 0
+     - 13.7
+     - 0
+     - 0
+     - -
+     - budgets nearer, but the copied leaf's net routed round a detour
+       (1,453 um); not kept
+   * - top s32
+     - the budgets read ahead of the route stage's setup repair
+     - ``8_global_route``
+     - -
+     - -
+     - -
+     - overflow
+     - -
+     - -
+     - the repair took out 9,846 buffers
+   * - top 29
+     - ``make signoff`` in a fresh clone of ``b219873``
+     - ``final``
+     - 17.5
+     - 0
+     - 13.7
+     - 0
+     - 0
+     - 5,164 (68.7%), 46,798 cells
+     - SIGNOFF PASS at all three levels (Sign-off of layout top 29, in this
+       folder)
