@@ -82,6 +82,14 @@ deliver ``core_clk`` to the slice's clock pin early by that insertion delay,
 as for any hardened block. The response port has no ready signal, so the
 fabric must take one response in every cycle.
 
+On layout top 29 the mean arrival of ``core_clk`` at the slice's registers
+is 575.5 ps at SS, 416.6 ps at TT and 323.6 ps at FF from the clock port,
+and that of ``hclk`` 128.2 ps at SS (the top's whole sign-off run). At each
+partition's boundary the top's tree delivers the clock so that the
+partition's registers, 221.3 ps (bank) and 307.5 ps (ordering partition)
+after its clock pin at SS, switch with the top's: flat at SS, every level's
+mean lies within 7.0 ps of the slice's mean of 572.7 ps.
+
 
 Resets
 ------
@@ -128,7 +136,10 @@ Power
 ``VDD`` and ``VSS`` are reached on the slice's M9 mesh. The slice spends its
 own 2.5% of static drop per rail internally, 1.75% at its top level and
 0.75% inside each partition, so your grid must hold the supply at the slice's
-M9 pins. The 26 SRAM macros take about 56.5 mW at full load, and the logic's
+M9 pins. On layout top 29 the top's drop is 0.79% on VDD and 1.09% on VSS
+with the chip's bumps as sources, each partition's own is 0.21% (bank) and
+0.42% (ordering partition), and the two added at each instance come to at
+most 1.11% (``u_bank1``, VSS; ``make ir-levels``). The 26 SRAM macros take about 56.5 mW at full load, and the logic's
 power is given with the hand-off from the sustained workload's activity.
 
 
