@@ -125,6 +125,25 @@ Figures against top 28's second run:
      - 979,667 um
      -
 
+Top, release run
+----------------
+
+From 03:14 to 04:14 on twelve cores, after the recorded run, with the
+release bars: nothing may be open, and the figures must lie within 2% of
+the record (a slack within 2% of the period).
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  electrical   13 of 13 items passed, 982 s
+   PASS  slack        36 of 36 items passed, 986 s
+   PASS  lvs          7 of 7 items passed, 1542 s
+   PASS  routing      6 of 6 items passed, 2943 s
+   PASS  drc          3 of 3 items passed, 3550 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS amo_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Own checks
 ----------
 

@@ -32,9 +32,10 @@ long side south.
 off:** one of the project's own checks, the partition budgets, fails.
 `make signoff` in a fresh clone of `b219873`, with an empty build folder,
 rebuilt every level to GDS (layout top 29 with bank 12 and order 8). On those
-layouts `amo_bank` and `amo_order` give SIGNOFF PASS with `--release`, and
-`amo_slice` SIGNOFF PASS in its recorded whole run; the scan shift through
-all 33 chains, the four-state reset simulation, the floorplan checks, the
+layouts all three levels give SIGNOFF PASS with `--release` (the top after
+its recorded whole run, which passed too); the scan shift through every
+chain at every level (25 at the top, 4 in each partition), the four-state
+reset simulation, the floorplan checks, the
 level figures, flat timing and the summed IR drop pass. The top misses three
 of the partitions' port budgets (the banks' scan ports, the ordering
 partition's responses and scan output, and one bank's reset), which stand in
