@@ -76,8 +76,9 @@ What stays open
   wiring; four cures were tried and none was kept (Biyar-AMO integration
   notes, section Partition budgets). By the statement of work the slice is
   therefore not signed off, though every level passes its sign-off run.
-* Sign-off's DRC deck checks a sample of windows; the windows that the
-  runs of this release checked are listed in the run record.
+* Sign-off's DRC deck checks a sample of windows: on the top, three draws
+  checked 531 of 1,431 windows (37.1%), all clean, and 900 were not
+  checked; the partitions were checked in their own runs' samples.
 * The SRAM macros have one typical timing view, so timing and power figures
   that rest on them are estimates.
 * The top's global route has little headroom, and the layout flow's timing

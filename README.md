@@ -68,7 +68,7 @@ from those runs on layout top 29 unless the row says otherwise.
 | plain channels | at most 12 um | 11.52 um | floorplan |
 | outline | 2:1, long side south | 520.704 x 260.352 um, frozen | floorplan |
 | cells | about 113,000 placed | 83,211 synthesized; 144,872 placed (top 43,736, bank 21,617 four times, ordering partition 14,668; fill and taps left out) | [runs/synth_first.rst](runs/synth_first.rst); whole sign-off runs |
-| DRC and router violations | none | 0 and 0 at every level; the top's deck ran on 287 of its 1,431 windows of about 10 um | whole sign-off runs |
+| DRC and router violations | none | 0 and 0 at every level; the top's deck ran on 531 of its 1,431 windows of about 10 um in three draws | whole sign-off runs; `--only drc --seed 2` and `--seed 3` |
 | power, sustained workload at TT | (none) | 168.7 mW for the slice with its partitions, 140.5 mW of it in the partitions | top's whole sign-off run |
 
 Open items:
@@ -82,9 +82,10 @@ Open items:
   the last with the budgets read by the repair of the routed top, and none
   was kept.
 * The DRC deck samples a fifth of each level's windows. On the top, the
-  whole run checked 287 of 1,431 windows; see
-  [runs/amo_slice_signoff_top29.rst](runs/amo_slice_signoff_top29.rst) for
-  what further seeds covered. The other windows were not checked.
+  whole run and two further seeds checked 531 of the 1,431 windows (37.1%),
+  all clean; the other 900 were not checked
+  ([runs/drc_windows_top29.txt](runs/drc_windows_top29.txt)). The
+  partitions were checked in their own runs' samples only.
 * The top's global route has little headroom: changes to the scan enable
   tree's leaves and branches before placement made it fail twice in the
   trials for top 29, so the tree's far leaves are mended after routing.
