@@ -118,7 +118,34 @@ proc group_centre {members} {
   return [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
 }
 
-proc split_far_tree_leaves {pattern reach} {
+# Names of the nets that a net's repeaters drive, down to the leaves
+proc tree_nets_below {net} {
+  set below {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+          continue
+        }
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL" && [$out getName] ni $below} {
+          lappend below [$out getName]
+          lappend next $out
+        }
+      }
+    }
+    set nets $next
+  }
+  return $below
+}
+
+proc split_far_tree_leaves {pattern reach {branches 0}} {
   set block [ord::get_db_block]
   set reach [expr {$reach * [$block getDbUnitsPerMicron]}]
   set tree_nets {}
@@ -143,7 +170,7 @@ proc split_far_tree_leaves {pattern reach} {
         }
       }
     }
-    if {$driver eq "" || !$leaf || [llength $loads] < 2} {
+    if {$driver eq "" || (!$leaf && !$branches) || [llength $loads] < 2} {
       continue
     }
     set by_x [tree_leaf_gap $loads 1]
@@ -162,11 +189,13 @@ proc split_far_tree_leaves {pattern reach} {
       }
     }
     lassign [group_centre $far] cx cy
-    # The nearest pin of another net of the tree feeds the copy
+    # The nearest pin of another net of the tree feeds the copy; a net
+    # below this one would close a loop through it
+    set below [tree_nets_below $net]
     set source ""
     set nearest 0
     foreach other $tree_nets {
-      if {$other eq $net} {
+      if {$other eq $net || [$other getName] in $below} {
         continue
       }
       foreach iterm [$other getITerms] {
@@ -175,8 +204,13 @@ proc split_far_tree_leaves {pattern reach} {
         if {$source eq "" || $distance < $nearest} {
           set source $other
           set nearest $distance
+          set source_xy [list $x $y]
         }
       }
+    }
+    if {$source eq ""} {
+      puts "tree leaves: [$net getName] has no other net of the tree above or beside it to feed a copy"
+      continue
     }
     # The copy comes in by insert_buffer, so that the incremental router
     # routes its new net
@@ -188,6 +222,12 @@ proc split_far_tree_leaves {pattern reach} {
     set held [lmap object $held {expr {[$object isDoNotTouch] ? $object : [continue]}}]
     foreach object $held {
       $object setDoNotTouch 0
+    }
+    # A copy whose feed lies further than the reach stands at the feed, and
+    # drives the long wire itself: fed 251 um away, a branch copy among its
+    # loads left them 3.6 ps over the slew limit (the budgets' trials)
+    if {$nearest > $reach} {
+      lassign $source_xy cx cy
     }
     set dbu [$block getDbUnitsPerMicron]
     set buffer [insert_buffer -buffer_cell [[$driver getMaster] getName] \

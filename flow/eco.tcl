@@ -3,6 +3,7 @@
 source [file join $::env(FLOW_DIR) load.tcl]
 source [file join $::env(FLOW_DIR) hold_repair.tcl]
 source [file join $::env(FLOW_DIR) clock_leaves.tcl]
+source [file join $::env(FLOW_DIR) budget_repair.tcl]
 # The tool's hooks, where the make include names them
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
@@ -22,6 +23,7 @@ proc read_constraints_again {} {
   if {[info exists ::SDC_AFTER_EXTRACTION] && $::SDC_AFTER_EXTRACTION} {
     read_sdc $::env(SDC)
   }
+  read_partition_budgets
 }
 extract_parasitics -for_timing -ext_model_file $rules
 read_constraints_again
@@ -105,8 +107,15 @@ if {$worst_setup < $ECO_SETUP_MARGIN || $worst_hold < $ECO_HOLD_MARGIN || $limit
   global_route -start_incremental
   split_slow_clock_leaves $clock_slew_limit $clock_leaf_reach
   if {[info exists TREE_LEAF_GAP]} {
+    # A net parts at its widest gap, so a net with loads in three places
+    # parts again in a second round, and a third
+    set branches [expr {[info exists TREE_SPLIT_BRANCHES] && $TREE_SPLIT_BRANCHES}]
     foreach {pattern reach} $TREE_LEAF_GAP {
-      split_far_tree_leaves $pattern $reach
+      for {set round 0} {$round < 3} {incr round} {
+        if {[split_far_tree_leaves $pattern $reach $branches] == 0} {
+          break
+        }
+      }
     }
   }
 
@@ -128,6 +137,15 @@ if {$worst_setup < $ECO_SETUP_MARGIN || $worst_hold < $ECO_HOLD_MARGIN || $limit
   # Take out the hold buffers that the balanced clocks no longer need
   if {[info exists ECO_HOLD_KEPT]} {
     remove_surplus_hold_buffers $ECO_HOLD_KEPT $ECO_HOLD_REACH
+  }
+  # The partitions' budgets count from the balanced clocks: read them again,
+  # then free their late paths of hold buffers and buffer chains
+  if {[info exists BUDGET_SDC]} {
+    read_partition_budgets
+    if {[info exists ECO_LATE_HOLD_KEPT]} {
+      remove_hold_buffers_on_late_paths $ECO_LATE_HOLD_KEPT
+    }
+    unbuffer_late_partition_pins
   }
   if {![info exists ECO_REPAIR_DESIGN] || $ECO_REPAIR_DESIGN} {
     repair_design

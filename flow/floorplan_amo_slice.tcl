@@ -105,4 +105,52 @@ place_pin_group req_* bottom [list $request_west [expr {$request_west + $REQUEST
 set centre [expr {$DIE_WIDTH / 2}]
 place_pin_row {ahb_* hclk hresetn} top [list [expr {$centre - 90}] [expr {$centre - 4}]] $PIN_LAYERS_VERTICAL
 place_pin_row {core_clk core_rst_n} top [list [expr {$centre - 4}] [expr {$centre + 4}]] $PIN_LAYERS_VERTICAL
-place_pin_row {scan_*} top [list [expr {$centre + 4}] [expr {$centre + 60}]] $PIN_LAYERS_VERTICAL
+
+# Each partition's scan ports stand on the north edge above its scan pins,
+# which lie on the partition's north edge, so that the chains of the south
+# banks drop straight down over the north banks. The two banks of a column
+# have their pins at the same x and share a group. In the middle of the edge
+# the ordering partition's scan ports begin east of the clocks, and the scan
+# enable and the top's own scan ports follow. With all scan ports east of the
+# clocks, the chains into u_bank1 and u_bank3 ran 120 um along the band first
+# and missed their budgets by about 290 ps (layout top 29).
+proc scan_ports_to {insts} {
+  set ports {}
+  set sum 0.0
+  foreach inst $insts {
+    set found {}
+    foreach pattern {scan_in* scan_out*} {
+      lassign [ports_to_instance $pattern $inst] group mean
+      lappend found {*}$group
+      set sum [expr {$sum + $mean / 2}]
+    }
+    if {[llength $found] == 0} {
+      error "no scan port reaches [$inst getName]"
+    }
+    lappend ports {*}$found
+  }
+  return [list $ports [expr {$sum / [llength $insts]}]]
+}
+proc place_scan_group {ports start} {
+  global SCAN_PIN_SPACING PIN_LAYERS_VERTICAL
+  set end [expr {$start + [llength $ports] * $SCAN_PIN_SPACING}]
+  place_pin_list $ports top [list $start $end] $PIN_LAYERS_VERTICAL
+  puts [format "placed %d scan pins from %.1f to %.1f um on the top edge: %s ..." [llength $ports] $start $end \
+    [lrange $ports 0 1]]
+  return $end
+}
+set scan_placed {}
+foreach insts [list [lrange $banks 0 1] [lrange $banks 2 3]] {
+  lassign [scan_ports_to $insts] ports middle
+  place_scan_group $ports [expr {$middle - [llength $ports] * $SCAN_PIN_SPACING / 2}]
+  lappend scan_placed {*}$ports
+}
+lassign [scan_ports_to [list $order]] ports middle
+set start [expr {max($middle - [llength $ports] * $SCAN_PIN_SPACING / 2, $centre + 4 + $SCAN_PIN_SPACING)}]
+set end [place_scan_group $ports $start]
+lappend scan_placed {*}$ports
+set own_scan [lmap port [ports_in_order scan_*] {
+  if {$port in $scan_placed} continue
+  set port
+}]
+place_scan_group $own_scan [expr {$end + $SCAN_PIN_SPACING}]

@@ -137,3 +137,66 @@ proc remove_surplus_hold_buffers {kept reach} {
   puts "hold buffers: $removed of [llength $names] taken out, $restored put back"
   return $removed
 }
+
+# Hold buffers on late paths
+#
+# A hold buffer that the repairs before the routed clock balance put on a
+# path that now misses setup, such as a partition's budget (the budgets of
+# constraints/amo_slice.budgets.sdc), is taken out where the hold slack at
+# its loads stays at least the kept margin without it, however far its
+# output net reaches and whatever it serves, and put back where it does not.
+# The hold kept is this session's, at the functional mode's fast corner;
+# flat timing checks the shift mode.
+proc remove_hold_buffers_on_late_paths {kept} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+        && ![$inst isDoNotTouch]} {
+      lappend names [$inst getName]
+    }
+  }
+  set removed 0
+  set restored 0
+  set late 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [$input isDoNotTouch] || [$output isDoNotTouch]
+        || [llength [$input getBTerms]] > 0 || [llength [$output getBTerms]] > 0} {
+      continue
+    }
+    set pin [get_pins $name/Y]
+    if {[get_property $pin slack_max] >= 0} {
+      continue
+    }
+    incr late
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 0 || [pins_hold_slack [list [$inst findITerm Y]]] < $kept} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set load_names [lmap iterm $loads {$iterm getName}]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    if {[pins_hold_slack $loads] < $kept} {
+      insert_buffer -buffer_cell $master -load_pins [get_pins $load_names] \
+        -buffer_name hold_kept -net_name hold_kept_net
+      incr restored
+    } else {
+      incr removed
+    }
+  }
+  puts "hold buffers on late paths: $late of [llength $names] late, $removed taken out, $restored put back"
+  return $removed
+}

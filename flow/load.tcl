@@ -65,6 +65,19 @@ proc open_stage_corners {stage {tree_built 1}} {
   read_sdc $::env(SDC)
 }
 
+# Read the partitions' budgets on their pins, where the level has them. The
+# budgets count from the mean clock arrival, which is read when they are, so
+# a stage reads them once its wires are estimated or extracted.
+proc read_partition_budgets {} {
+  if {[info exists ::BUDGET_SDC]} {
+    read_sdc $::BUDGET_SDC
+    if {[info exists ::budget_mean]} {
+      puts [format "partition budgets from %s, from a mean clock arrival of %.1f ps at %s" \
+        $::BUDGET_SDC $::budget_mean [get_full_name $::budget_reference]]
+    }
+  }
+}
+
 # Save a stage as database and DEF
 proc save_stage {stage} {
   global build_dir

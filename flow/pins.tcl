@@ -55,14 +55,20 @@ proc edge_tracks {layer_name side span} {
 
 # Place a group of ports in order along one edge, alternating over the layers
 proc place_pin_group {pattern side span layers {least_step 2}} {
+  set ports [ports_in_order $pattern]
+  if {[llength $ports] == 0} {
+    error "no port matches $pattern"
+  }
+  place_pin_list $ports $side $span $layers $least_step
+  puts "placed [llength $ports] pins of $pattern on the $side edge"
+}
+
+# Place the given ports in this order along one edge, alternating over the layers
+proc place_pin_list {ports side span layers {least_step 2}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
-  set ports [ports_in_order $pattern]
   set count [llength $ports]
-  if {$count == 0} {
-    error "no port matches $pattern"
-  }
   set layer_count [llength $layers]
 
   # share the ports out over the layers, then spread each share evenly
@@ -76,7 +82,7 @@ proc place_pin_group {pattern side span layers {least_step 2}} {
     set tracks [edge_tracks $layer $side $span]
     set step [expr {[llength $tracks] / double($share)}]
     if {$step < $least_step} {
-      error "[llength $tracks] $layer tracks on $side $span are too few for $share pins of $pattern"
+      error "[llength $tracks] $layer tracks on $side $span are too few for $share pins of [lindex $ports 0] and others"
     }
     for {set slot 0} {$slot < $share} {incr slot} {
       dict set positions $layer $slot [lindex $tracks [expr {int(($slot + 0.5) * $step)}]]
@@ -94,7 +100,30 @@ proc place_pin_group {pattern side span layers {least_step 2}} {
     }
     place_pin -pin_name [lindex $ports $number] -layer $layer -location $location -force_to_die_boundary
   }
-  puts "placed $count pins of $pattern on the $side edge"
+}
+
+# Ports of the pattern whose nets reach a pin of the instance, with the mean
+# x of those pins in um
+proc ports_to_instance {pattern inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set ports {}
+  set xs {}
+  foreach port [ports_in_order $pattern] {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend ports $port
+        lappend xs [expr {$x / double($dbu)}]
+        break
+      }
+    }
+  }
+  set mean [expr {[llength $xs] ? [tcl::mathop::+ 0.0 {*}$xs] / [llength $xs] : 0.0}]
+  return [list $ports $mean]
 }
 
 # Place several groups side by side along one span, each with a share of

@@ -19,6 +19,9 @@ NETLIST_amo_slice ?= $(PNR_BUILD)/amo_slice/synth.v
 SDC_amo_bank      ?= constraints/amo_bank.func.sdc
 SDC_amo_order     ?= constraints/amo_order.func.sdc
 SDC_amo_slice     ?= constraints/amo_slice.func.sdc
+# The partitions' budgets on their pins, which the repair of the routed top
+# reads (flow/settings/amo_slice.tcl)
+PNR_BUDGET_SDC_amo_slice := constraints/amo_slice.budgets.sdc constraints/partition_budgets.sdc
 
 PNR_STAGES := 1_floorplan 2_power 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place \
   7_cts 8_route 9_fill 10_eco final
@@ -72,7 +75,7 @@ PNR_READS_7_cts           = $(PNR_FLOW)/cts.tcl $(wildcard $(PNR_FLOW)/cts_$(1).
   $(PNR_FLOW)/partition_clocks.tcl $(PNR_FLOW)/partition_insertion.tcl scripts/clock_latency.tcl
 PNR_READS_8_route         = $(PNR_FLOW)/route.tcl $(PNR_FLOW)/hold_repair.tcl
 PNR_READS_9_fill          = $(PNR_FLOW)/fill.tcl
-PNR_READS_10_eco          = $(PNR_FLOW)/eco.tcl $(PNR_FLOW)/hold_repair.tcl $(PNR_FLOW)/clock_leaves.tcl $(PNR_HOOKS) \
+PNR_READS_10_eco          = $(PNR_BUDGET_SDC_$(1)) $(PNR_FLOW)/budget_repair.tcl $(PNR_FLOW)/eco.tcl $(PNR_FLOW)/hold_repair.tcl $(PNR_FLOW)/clock_leaves.tcl $(PNR_HOOKS) \
   $(PNR_FLOW)/partition_clocks.tcl $(PNR_FLOW)/partition_insertion.tcl scripts/clock_latency.tcl
 PNR_READS_final           = $(PNR_FLOW)/final.tcl
 PNR_THREADS_8_route       = $(PNR_ROUTE_THREADS)

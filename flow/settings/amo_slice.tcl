@@ -40,6 +40,8 @@ set SOUTH_BANK_M6_BAND 1.0
 set PIN_LAYERS_HORIZONTAL {M4 M6}
 set PIN_LAYERS_VERTICAL {M5 M7}
 set RING_FRACTIONS {0.333 0.667}
+# Width (um) that each scan port takes on the north edge (floorplan_amo_slice.tcl)
+set SCAN_PIN_SPACING 0.6
 
 # power grid
 # The M8 and M9 mesh carries each net on 2 um straps every 6 um, VSS 3 um
@@ -92,8 +94,10 @@ set PARTITION_CLOCK_CELLS 8
 set PARTITION_CLOCK_CLIMB 3
 # The repair times the nets that its balance changed on estimates, and a
 # bank came out 23 ps early on the extracted wires (trial s24 on top 28):
-# where the levels lie apart again, it balances once more on them.
-set PARTITION_CLOCK_ECO_ROUNDS 2
+# where the levels lie apart again, it balances once more on them, and a
+# third time where a second round left a bank 24.2 ps early (the first trial
+# with the budgets read in the repair).
+set PARTITION_CLOCK_ECO_ROUNDS 3
 # The tree builder left the north banks' pin drivers 121 and 128 um from
 # their pins, in the row channel's far ends, with 130 um of wire back
 # (layout top 28). A pin's driver further than this (um) gives way to a
@@ -127,9 +131,33 @@ set ECO_REPAIR_DESIGN 0
 # output net spans at most ECO_HOLD_REACH (um) (hold_repair.tcl).
 set ECO_HOLD_KEPT 40
 set ECO_HOLD_REACH 20
+# On a path that misses setup, a partition's budget among them, each hold
+# buffer goes where its loads keep this much hold slack (ps) without it,
+# however far it reaches (hold_repair.tcl).
+set ECO_LATE_HOLD_KEPT 10
 # The top's clock moves by up to 90 ps between the tree and the routed layout,
 # so its port budgets are read again on the extracted wires (eco.tcl).
 set SDC_AFTER_EXTRACTION 1
+# The partitions' port budgets, read on their pins in the repair of the
+# routed top, after the levels' clocks are balanced, with this much (ps)
+# asked beyond each (load.tcl, eco.tcl). Read from the clock tree on, they
+# made the tree's and the global route's repairs resize over 21,000 cells
+# against clocks that the routed balance moves again, and global routing
+# failed in two trials of three.
+set BUDGET_SDC constraints/amo_slice.budgets.sdc
+set BUDGET_MARGIN 10
+# Paths from a partition's outputs are credited up to 30 ps of their shared
+# clock path (constraints/amo_slice.budgets.sdc), which the budgets' own
+# check does not credit: on layout top 29's trial with budgets, outputs
+# read 20 to 30 ps better in the flow than in that check.
+set BUDGET_CRPR 30
+# The repair takes out the buffer chains at the late pins of the groups that
+# missed their budgets on layout top 29, where a chain spans up to
+# BUDGET_UNBUFFER_REACH (um) (budget_repair.tcl). Taken out at every late
+# pin, the chains left the issue bus, an event wire and the ordering
+# partition's event pin 50 to 113 ps over the slew limit.
+set BUDGET_UNBUFFER_PINS {*/rsp_* */scan_in* */scan_out* */core_rst_n}
+set BUDGET_UNBUFFER_REACH 200
 set POWER_PIN_LAYER M9
 
 # scan
@@ -150,3 +178,9 @@ set SCAN_ROOT_FANOUT 4
 # loads lie further apart than this (um) a copy of its leaf buffer among the
 # far group (clock_leaves.tcl).
 set TREE_LEAF_GAP {scan_en_* 60}
+# The branch nets above the leaves are parted the same way, each copy fed
+# from a net that is not below it: with the scan ports over the partitions'
+# scan pins, one branch drove two strip leaves and a partition's scan enable
+# buffer from the north band through 554 um of wire, 459 ps of slew at
+# sign-off (the budgets' trials).
+set TREE_SPLIT_BRANCHES 1
