@@ -66,8 +66,13 @@ under the middle of the slice, and the request pins east of them, from
 x = 314 to 494 um. The ring
 enters on the west edge and leaves on the east edge, both near the north
 corner. Its budgets (625 ps in, 650 ps out) allow for distant neighbours.
-AHB-Lite, clocks, resets and
-scan are on the north edge about the centre. The slice uses M1 to M7 for
+AHB-Lite, the clocks and the resets are on the north edge about the
+centre. The scan ports are on the north edge too, each partition's above its
+own scan pins (layout top 30): bits 0 to 7 (``u_bank0`` and ``u_bank1``) at
+x = 153.5 to 163.1 um, bits 8 to 15 (``u_bank2`` and ``u_bank3``) at 357.0 to
+366.6 um, bits 16 to 19 (``u_order``) at 265.0 to 269.8 um, and ``scan_en``
+with the top's own chains, bits 20 to 24, at 270.4 to 277.0 um. The pin
+order file of the views gives each pin's place. The slice uses M1 to M7 for
 signals and M8 and M9 for power.
 
 
@@ -82,13 +87,14 @@ deliver ``core_clk`` to the slice's clock pin early by that insertion delay,
 as for any hardened block. The response port has no ready signal, so the
 fabric must take one response in every cycle.
 
-On layout top 29 the mean arrival of ``core_clk`` at the slice's registers
-is 575.5 ps at SS, 416.6 ps at TT and 323.6 ps at FF from the clock port,
-and that of ``hclk`` 128.2 ps at SS (the top's whole sign-off run). At each
+On layout top 30 the mean arrival of ``core_clk`` at the slice's registers
+is 586.3 ps at SS, 426.3 ps at TT and 333.0 ps at FF from the clock port,
+and that of ``hclk`` 118.1 ps at SS (the top's whole sign-off run). At each
 partition's boundary the top's tree delivers the clock so that the
 partition's registers, 221.3 ps (bank) and 307.5 ps (ordering partition)
 after its clock pin at SS, switch with the top's: flat at SS, every level's
-mean lies within 7.0 ps of the slice's mean of 572.7 ps.
+mean lies within 11.3 ps of the slice's mean of 586.2 ps (``u_order``
+574.9 ps, ``u_bank3`` 590.8 ps).
 
 
 Resets
@@ -122,9 +128,9 @@ Write-data ring
 ---------------
 
 The 576-bit write-data ring passes through two register stages, each a
-column of 576 flip-flops placed by script in the north band (y = 232.5 to
-258.9 um): stage 1 at x = 166.6 to 179.9 um and stage 2, whose outputs are
-``ring_out``, at x = 340.6 to 353.2 um (layout top 29). ``ring_in`` enters
+column of 576 flip-flops placed by script in the north band (cell outlines
+from y = 232.5 to 259.2 um): stage 1 at x = 166.6 to 181.2 um and stage 2,
+whose outputs are ``ring_out``, at x = 340.6 to 354.5 um (layout top 30). ``ring_in`` enters
 on the west edge and ``ring_out`` leaves on the east edge, so the ring adds
 two cycles of latency and each leg is about 173 um. Its port budgets are
 625 ps in and 650 ps out from the mean clock arrival.
@@ -136,7 +142,7 @@ Power
 ``VDD`` and ``VSS`` are reached on the slice's M9 mesh. The slice spends its
 own 2.5% of static drop per rail internally, 1.75% at its top level and
 0.75% inside each partition, so your grid must hold the supply at the slice's
-M9 pins. On layout top 29 the top's drop is 0.79% on VDD and 1.09% on VSS
+M9 pins. On layout top 30 the top's drop is 0.77% on VDD and 1.08% on VSS
 with the chip's bumps as sources, each partition's own is 0.21% (bank) and
 0.42% (ordering partition), and the two added at each instance come to at
 most 1.11% (``u_bank1``, VSS; ``make ir-levels``). The 26 SRAM macros take about 56.5 mW at full load, and the logic's
@@ -243,7 +249,29 @@ read, parasitics older than their layout, and a budget that is not kept. ``reiss
 in ``tests/cases/partition_budgets_*.sdc`` and passes only when each copy
 adds a finding.
 
-.. list-table:: Margin of each port group on layout top 29, budget less the top's worst pin (ps)
+How the top keeps the budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's own constraints see only the partitions' timing views, which leave
+the partitions' pins far more slack than the budgets do. The repair of the
+routed top therefore reads the budgets on the partitions' pins as well
+(``constraints/amo_slice.budgets.sdc``; constraints/README.rst), once it has
+balanced the levels' clocks: an input pin becomes an end whose required time
+is its budget, and an output pin a start at the time that its budget leaves
+the partition, from the register nearest the slice's mean arrival with that
+register's on-chip variation at SS taken back. The flow asks 10 ps beyond
+each budget, and 30 ps more at the outputs that end in the top, for the
+shared clock path that the timer credits and the check does not. Before its
+setup and hold repairs it takes out the delay cells on late paths where
+10 ps of hold remain without them, and the buffer chains at late response,
+scan and reset pins that span up to 200 um, which the earlier stages' repairs
+had left for the wire as it then was (flow/budget_repair.tcl). Each
+partition's scan ports stand on the north edge above its scan pins (section
+Pins). Read from the clock tree on instead, the budgets made the repairs
+work against clocks that the routed balance moves again, and global routing
+failed; the trials are in runs/amo_slice_closure_top30.rst.
+
+.. list-table:: Margin of each port group on layout top 30, budget less the top's worst pin (ps)
    :header-rows: 1
    :widths: 28 12 12 12 12 12
 
@@ -254,116 +282,85 @@ adds a finding.
      - ``u_bank3``
      - ``u_order``
    * - bank ``issue_*`` (in)
-     - 61.4
-     - 157.3
-     - 71.8
-     - 159.5
+     - 54.6
+     - 157.1
+     - 110.7
+     - 216.7
      -
    * - bank ``rec_*`` (out)
-     - 257.5
-     - 258.6
-     - 288.8
-     - 296.4
+     - 255.6
+     - 261.8
+     - 279.4
+     - 288.5
      -
    * - bank ``sweep_busy`` (out)
-     - 332.4
-     - 244.9
-     - 143.5
-     - 252.3
+     - 346.4
+     - 209.2
+     - 136.0
+     - 179.4
      -
    * - ``core_rst_n`` (in)
-     - 53.7
-     - -171.1
-     - 78.6
-     - 23.6
-     - 178.8
+     - 84.6
+     - 129.8
+     - 41.5
+     - 15.5
+     - 175.9
    * - ``scan_in`` (in)
-     - -4.9
-     - -274.4
-     - 18.2
-     - -265.3
-     - 117.2
+     - 15.0
+     - 48.7
+     - 84.5
+     - 113.6
+     - 132.9
    * - ``scan_out`` (out)
-     - -241.1
-     - -42.6
-     - -312.3
-     - -220.6
-     - -122.6
+     - 81.3
+     - 96.5
+     - 95.1
+     - 116.7
+     - 99.2
    * - order ``rec*_*`` (in)
      -
      -
      -
      -
-     - 79.3
+     - 72.0
    * - order ``reissue_*`` (out)
      -
      -
      -
      -
-     - 107.5
+     - 127.2
    * - order ``rsp_*`` (out)
      -
      -
      -
      -
-     - -262.5
+     - 75.9
    * - order ``park_event``, ``wake_event`` (out)
      -
      -
      -
      -
-     - 188.3
+     - 113.4
 
-The figures are those of ``make partition-budgets`` on layout top 29 (the
-layout that ``make signoff`` built from a fresh clone of ``b219873``; the
-record is in the run folder, Scan enable slews and clock balance). On
-layout top 29 the repair of the routed top brought every level's mean clock
-arrival within 2.9 ps of the slice's mean of 571.1 ps at SS, in the flow's
-own timing of the extracted wires: 570.0 ps at the top's own registers,
-568.2 ps at ``u_bank0``, 572.3 ps at ``u_bank1``, 572.1 ps at ``u_bank2``,
-572.3 ps at ``u_bank3`` and 571.5 ps at ``u_order`` (on layout top 28 the
-top's own registers had been 29.1 ps early).
+The figures are those of ``make partition-budgets`` in the fresh clone's
+``make signoff`` of ``b5e1878``, on the sign-off runs' parasitics of all
+three levels (Sign-off of layout top 30, in the run folder). There each
+level's registers were clocked within 15.6 ps of one another at SS: the
+partitions' means lay at 576.1 ps (``u_order``) to 591.7 ps (``u_bank3``).
 
-The issue, record, reissue, event and sweep budgets hold at every place. The
-top misses three, and each stays open:
+Every budget holds at every place. The smallest margins are ``u_bank0``'s
+scan inputs (15.0 ps), where the port stands 30 um above the pin and the
+path carries the delay cells that hold at FF needs against the bank's scan
+input, and ``u_bank3``'s reset (15.5 ps). The record channel between the
+banks and ``u_order`` is judged from both sides: each bank's record outputs
+with ``u_order``'s view, and ``u_order``'s record inputs with the banks'
+views. The repair of the routed top reads both budgets at once, which leave
+the channel 60 ps between them, less its 10 ps beyond each.
 
-* The scan ports of the banks miss at most places, by up to 312.3 ps at
-  ``u_bank2``'s ``scan_out``, and ``u_order``'s ``scan_out`` by 122.6 ps. The
-  banks' scan pins lie on their north edges, 80 to 270 um from the slice's
-  scan ports at the north centre, and the nets pass chains of ``BUFx2``
-  that repair added for slew, and the delay cells that shift needs for hold
-  at FF. The top's own constraints see only its 250 ps at the ports and the
-  banks' short scan paths inside, so these nets keep slack in the top's
-  timing and nothing drives them harder. The repair of the routed top keeps
-  every delay cell ahead of a scan pin, since it times only ``func``.
-* ``rsp_*`` misses by up to 262.5 ps (331.2 ps on top 28). The repair of
-  the routed top now takes out the delay cells that the balanced clocks no
-  longer need (4,513 of 6,768), but it leaves a cell whose output net spans
-  over 20 um, and on the worst path of the trial of top 28, to
-  ``rsp_tag[11]``, an ``HB3xp67`` drives the wire to the port buffer
-  (132.6 ps) after a chain of five repair buffers from ``u_order``'s pin.
-* ``core_rst_n`` of ``u_bank1`` arrives 171.1 ps late (132.3 ps on top 28).
-  Its net runs from ``u_reset`` in the north band to the south-west bank's
-  north edge.
-
-Four cures were tried for the scan and response paths. A constraint file
-for the layout flow that gives each partition pin the budget's required time
-(as input and output delays on the pins, from a top register as reference)
-met every budget on layout top 11 when it was read from setup repair in the
-route stage on, but read before the first repair it made global routing
-fail, and on the current floorplan (trial s32) the same setup repair took
-out 9,846 buffers and overflowed the incremental global route; reading the constraints again after the route stage's wire estimate
-(top 22) left setup at -416.6 ps; taking out surplus delay cells (top 29)
-gained 68.7 ps on ``rsp_*`` and left the scan ports much as they were. The
-budgets read as setup constraints in the repair of the routed top (trials
-s31 to s36) brought ``rsp_*`` to -76.7 ps and the worst scan port to
--165.9 ps by resizing alone, but were not kept: the copied scan enable
-leaf's net then came out routed round a detour each time.
-
-Note that the record channel between the banks and ``u_order`` held as a
-pair on layout top 11 with only 5.6 ps to spare. The two budgets leave 60 ps
-between them for the channel, and the channel and the clock offset between a
-bank and ``u_order`` took the rest. This was not measured on layout top 29.
+The budgets were not tightened where they leave large margins (the banks'
+record and sweep outputs, and the issue inputs away from ``u_bank0``). A
+tighter budget changes the partitions' constraints, and so their layouts and
+sign-off, and was left for a later release.
 
 
 Known limits
@@ -374,8 +371,6 @@ Known limits
 * Sign-off's DRC deck checks a sample of 10 um windows, a fifth of the
   top's 1,431 (287); further seeds draw other windows. The README names the
   windows that the runs of this release checked.
-* The top misses three of the partitions' port budgets (section Partition
-  budgets); they stand in the project's pending list with their figures.
 * The layout flow's timing gives a long resistive net about a third of the
   slew that sign-off's gives at its far pins (281.4 ps against 951.3 ps on
   one scan enable net of layout top 28, on the same parasitics). Nets whose

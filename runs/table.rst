@@ -609,3 +609,27 @@ the utilization of the core. The inputs are the working tree on top of
      - 5,164 (68.7%), 46,798 cells
      - SIGNOFF PASS at all three levels (Sign-off of layout top 29, in this
        folder)
+   * - top b1 to b13
+     - the partitions' budgets in the top's layout flow, scan ports over the
+       partitions' scan pins (Partition budgets at the routed top: layout
+       top 30, in this folder)
+     - ``final`` or stopped
+     - -
+     - -
+     - -
+     - overflow in three
+     - -
+     - -
+     - read from the tree on, the budgets failed global route; read in the
+       repair of the routed top they were kept, with slew misses until b14
+   * - top 30
+     - ``b5e1878``; ``make signoff`` in a fresh clone
+     - ``final``
+     - 0.9
+     - 0
+     - 5.8
+     - 0
+     - 0
+     - 4,832 (68.5%), 43,288 cells by sign-off's count
+     - every partition budget kept at every place; figures with the
+       budgets read, which ask 10 ps beyond each

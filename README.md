@@ -10,13 +10,14 @@ in ASAP7 in three levels: the top `amo_slice`, four instances of the bank
 partition `amo_bank`, and the ordering partition `amo_order`, with 26 SRAM
 macros.
 
-![Top level routed (layout top 29): the four banks and the ordering partition as blocks, the issue buses drawn over the south banks, and the request and response pins on the south edge](doc/images/amo_slice.png)
+![Top level routed (layout top 30): the four banks and the ordering partition as blocks, the issue buses drawn over the south banks, the request and response pins on the south edge and the scan ports over the partitions on the north edge](doc/images/amo_slice.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with the port and register
 interface in [doc/interface.rst](doc/interface.rst); the review findings and
 what covers them are in [doc/design_review.rst](doc/design_review.rst), the
 hand-off notes in [doc/integration.rst](doc/integration.rst), and the notes
-of release 1.0 in [doc/release-1.0.rst](doc/release-1.0.rst).
+of release 1.1 in [doc/release-1.1.rst](doc/release-1.1.rst) (release 1.0:
+[doc/release-1.0.rst](doc/release-1.0.rst)).
 
 ## Status
 
@@ -28,24 +29,25 @@ that the partitions at 54% utilization, the 11.52 um channels and the top's
 bands give is **520.704 x 260.352 um (135,566 um2)**, a 2:1 rectangle with its
 long side south.
 
-**Every level passes its whole sign-off run, but the slice is not signed
-off:** one of the project's own checks, the partition budgets, fails.
-`make signoff` in a fresh clone of `b219873`, with an empty build folder,
-rebuilt every level to GDS (layout top 29 with bank 12 and order 8). On those
-layouts all three levels give SIGNOFF PASS with `--release` (the top after
-its recorded whole run, which passed too); the scan shift through every
-chain at every level (25 at the top, 4 in each partition), the four-state
-reset simulation, the floorplan checks, the
-level figures, flat timing and the summed IR drop pass. The top misses three
-of the partitions' port budgets (the banks' scan ports, the ordering
-partition's responses and scan output, and one bank's reset), which stand in
-[signoff/pending](signoff/pending) with their figures. The runs, with report
-excerpts, are in [runs/amo_slice_signoff_top29.rst](runs/amo_slice_signoff_top29.rst),
-the changes that led to top 29 in
-[runs/amo_slice_closure_top29.rst](runs/amo_slice_closure_top29.rst), the
-layout runs in [runs/table.rst](runs/table.rst), and the recorded sign-off
+**The slice is signed off:** every level gives SIGNOFF PASS in its whole
+sign-off run and every own check passes. `make signoff SIGNOFF_RECORD=--record`
+in a fresh clone of `b5e1878`, with an empty build folder, rebuilt every level
+to GDS (layout top 30 with bank 12 and order 8) and ran the three levels'
+whole sign-off and the project's own checks in 46 minutes: the scan shift
+through every chain at every level (25 at the top, 4 in each partition), the
+four-state reset simulation, the floorplan checks, the partitions' port
+budgets at all five places, the level figures, flat timing in both modes at
+SS and FF, the summed IR drop and the power sources all pass.
+After it, `signoff run --release` gave SIGNOFF PASS at all three levels
+(the top with 30 checks, `record` among them, against the recorded run).
+The runs, with report excerpts, are in
+[runs/amo_slice_signoff_top30.rst](runs/amo_slice_signoff_top30.rst), the
+changes that led to top 30 in
+[runs/amo_slice_closure_top30.rst](runs/amo_slice_closure_top30.rst) (and to
+top 29 in [runs/amo_slice_closure_top29.rst](runs/amo_slice_closure_top29.rst)),
+the layout runs in [runs/table.rst](runs/table.rst), and the recorded sign-off
 figures in [runs/signoff.csv](runs/signoff.csv). Every figure below comes
-from those runs on layout top 29 unless the row says otherwise.
+from those runs on layout top 30 unless the row says otherwise.
 
 | target (statement of work) | limit | measured | run |
 |---|---|---|---|
@@ -55,40 +57,39 @@ from those runs on layout top 29 unless the row says otherwise.
 | same-line stream | at least 1,000 per 1,000 cycles | 1,000 | same |
 | coverage, lines and branches | at least 90% | 100% and 100% at both partitions, 99.5% and 99.2% at the top | whole sign-off runs |
 | mutants caught, all and control | 26 of 30 and 14 of 20 | bank 96.7% and 90%, ordering partition 86.7% and 75%, top 96.7% and 95%; two survivors in the request unit shown unobservable | whole sign-off runs; [runs/mutants_request.rst](runs/mutants_request.rst) |
-| setup at SS, 1.25 ns, 5% OCV | slack at least 0 | bank +14.4 ps, ordering partition +52.5 ps, top +79.7 ps on the partitions' views; flat +37.7 ps | whole sign-off runs; `make flat-timing` |
-| hold at SS and FF | slack at least 0 | bank +9.0 ps, ordering partition +13.2 ps, top +13.6 ps; flat +25.1 ps at SS and +9.3 ps at FF | same |
+| setup at SS, 1.25 ns, 5% OCV | slack at least 0 | bank +14.4 ps, ordering partition +52.5 ps, top +98.4 ps on the partitions' views; flat +40.6 ps | whole sign-off runs; `make flat-timing` |
+| hold at SS and FF | slack at least 0 | bank +9.0 ps, ordering partition +13.2 ps, top +5.8 ps; flat +12.4 ps at SS and +5.8 ps at FF | same |
 | placed setup slack at every level (placement goal) | no worse than -62 ps | bank +34.7, ordering partition +79.0, top +86.2 ps | first placements; top 11 |
-| port registers against the mean clock arrival | within 62.5 ps | bank 30.2 ps, ordering partition 14.8 ps, top 28.2 ps | whole sign-off runs |
-| levels' mean clock arrival against the slice's | within 20 ps | every level within 7.0 ps of the slice's mean of 572.7 ps at SS (`u_order` -7.0 ps, the top's own registers +2.9 ps) | `make flat-timing` |
-| clock slew at TT | at most 60 ps | bank 43.3 ps, ordering partition 44.4 ps, top 51.3 ps | whole sign-off runs |
-| signal slew | at most 320 ps | every pin within its limit at every level (the top's worst 230.2 ps at TT, at a clock delay cell's input; the scan enable tree's 951.3 ps on top 28 closed) | whole sign-off runs |
-| static IR drop | at most 0.75% in a partition, 1.75% at the top, 2.5% summed | bank 0.21%, ordering partition 0.42%, top 0.79% (VDD) and 1.09% (VSS) fed at the chip's bumps; summed at most 1.11% (`u_bank1`, VSS) (estimates, typical-only SRAM views) | whole sign-off runs; `make ir-levels` |
-| SLVT share | at most 35% of cells | bank 3.2%, ordering partition 0.2%, top 23.2% | `make figures` |
+| port registers against the mean clock arrival | within 62.5 ps | bank 30.2 ps, ordering partition 14.8 ps, top 14.0 ps | whole sign-off runs |
+| levels' mean clock arrival against the slice's | within 20 ps | every level within 11.3 ps of the slice's mean of 586.2 ps at SS (`u_order` -11.3 ps, the top's own registers +0.3 ps) | `make flat-timing` |
+| partition port budgets at all four bank places | kept at every place | every group at every place, the least margin 15.0 ps (`u_bank0`'s scan inputs) and 15.5 ps (`u_bank3`'s reset) | `make partition-budgets` |
+| clock slew at TT | at most 60 ps | bank 43.3 ps, ordering partition 44.4 ps, top 56.4 ps | whole sign-off runs |
+| signal slew | at most 320 ps | every pin within its limit at every level (the top's worst 287.9 ps at SS and 244.6 ps at TT) | whole sign-off runs |
+| static IR drop | at most 0.75% in a partition, 1.75% at the top, 2.5% summed | bank 0.21%, ordering partition 0.42%, top 0.77% (VDD) and 1.08% (VSS) fed at the chip's bumps; summed at most 1.11% (`u_bank1`, VSS) (estimates, typical-only SRAM views) | whole sign-off runs; `make ir-levels` |
+| SLVT share | at most 35% of cells | bank 3.2%, ordering partition 0.2%, top 24.1% | `make figures` |
 | partition utilization (cells and macros over the core) | start at 54% | bank 57.2%, ordering partition 51.1% routed | `make figures` |
 | plain channels | at most 12 um | 11.52 um | floorplan |
 | outline | 2:1, long side south | 520.704 x 260.352 um, frozen | floorplan |
-| cells | about 113,000 placed | 83,211 synthesized; 144,872 placed (top 43,736, bank 21,617 four times, ordering partition 14,668; fill and taps left out) | [runs/synth_first.rst](runs/synth_first.rst); whole sign-off runs |
-| DRC and router violations | none | 0 and 0 at every level; the top's deck ran on 531 of its 1,431 windows of about 10 um in three draws | whole sign-off runs; `--only drc --seed 2` and `--seed 3` |
-| power, sustained workload at TT | (none) | 168.7 mW for the slice with its partitions, 140.5 mW of it in the partitions | top's whole sign-off run |
+| cells | about 113,000 placed | 83,211 synthesized; 144,424 placed (top 43,288, bank 21,617 four times, ordering partition 14,668; fill and taps left out) | [runs/synth_first.rst](runs/synth_first.rst); whole sign-off runs |
+| DRC and router violations | none | 0 and 0 at every level; the top's deck ran on 535 of its 1,431 windows of about 10 um in three draws | whole sign-off runs; `--only drc --seed 2` and `--seed 3` |
+| power, sustained workload at TT | (none) | 167.8 mW for the slice with its partitions, 140.5 mW of it in the partitions | top's whole sign-off run |
 
-Open items:
+Open items and limits:
 
-* The partition budgets (`make partition-budgets`, and
-  [doc/integration.rst](doc/integration.rst), section Partition budgets):
-  at the routed top the banks' scan ports miss by up to 312.3 ps, the
-  ordering partition's responses by 262.5 ps and its scan output by
-  122.6 ps, and `u_bank1`'s reset by 171.1 ps. The issue, record, reissue,
-  event and sweep budgets hold at all five places. Four cures were tried,
-  the last with the budgets read by the repair of the routed top, and none
-  was kept.
 * The DRC deck samples a fifth of each level's windows. On the top, the
-  whole run and two further seeds checked 531 of the 1,431 windows (37.1%),
-  all clean; the other 900 were not checked
-  ([runs/drc_windows_top29.txt](runs/drc_windows_top29.txt)). The
+  whole run and two further seeds checked 535 of the 1,431 windows (37.4%),
+  all clean; the other 896 were not checked
+  ([runs/drc_windows_top30.txt](runs/drc_windows_top30.txt)). The
   partitions were checked in their own runs' samples only.
-* The top's global route has little headroom: changes to the scan enable
-  tree's leaves and branches before placement made it fail twice in the
-  trials for top 29, so the tree's far leaves are mended after routing.
+* The top's global route has little headroom: reading the partitions'
+  budgets from the clock tree on, or changes to the scan enable tree before
+  placement, made it fail (trials for top 29 and top 30), so the budgets are
+  read, and the tree's far leaves and branches mended, in the repair of the
+  routed top.
+* The partitions' budgets were not tightened where the top leaves them large
+  margins (the banks' record and sweep outputs, and most issue inputs); a
+  tighter budget changes the partitions' layouts and sign-off
+  ([doc/integration.rst](doc/integration.rst), section Partition budgets).
 * The layout flow's timing gives a long resistive net about a third of the
   slew that sign-off gives at its far pins, so its own slew figures do not
   show such misses (doc/integration.rst, section Known limits).
