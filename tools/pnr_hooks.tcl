@@ -1,7 +1,8 @@
 # Hooks of the layout flow that use the layout tool's own commands
 #
-# flow/eco.tcl sources this file when PNR_HOOKS names it (tools.mk), and
-# calls a hook only where it is defined, so that the flow runs without it.
+# flow/load.tcl sources this file in every stage when PNR_HOOKS names it
+# (tools.mk). A stage calls a hook where it is defined, and stops where a
+# level's settings ask for one that is not.
 
 # Mend the markers that detailed routing left in a few crowded places, then
 # write the report of what is left. Returns the number left.
@@ -10,4 +11,18 @@ proc mend_route_markers {drc_report} {
   puts "finish_route left $left violations"
   detailed_route -check_only -output_drc $drc_report
   return $left
+}
+
+# Turn the repairs' buffering against crosstalk on or off. The tool's repairs
+# buffer nets into and over hardened blocks for sharper edges, a cure that no
+# limit of the project asks for; the setting is kept in the database.
+proc set_crosstalk_repair {on} {
+  set_signoff_parts -noise_cures [expr {$on ? 1 : 0}]
+}
+
+# Options of hold repair that pad only the ends that miss the hold margin.
+# Without them the tool also pads ends that meet it narrowly, and put four
+# delay cells on each failing end of the top.
+proc hold_repair_missed_only_options {} {
+  return {-hold_missed_only}
 }
