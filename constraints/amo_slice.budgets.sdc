@@ -40,16 +40,24 @@ set budget_cycle [expr {[get_property [get_clocks $budget_clock] period] - 40}]
 # A partition's own clock pin would not serve as the reference: the budgets
 # would then need its insertion, which differs between the corners.
 set budget_core [at_mean_arrival $budget_clock]
-set budget_reference [lindex $budget_core [expr {[lsearch $budget_core -reference_pin] + 1}]]
-set budget_scenes [lmap scene [sta::scenes] { $scene name }]
-set budget_scene [expr {"slow" in $budget_scenes ? "slow" : [lindex $budget_scenes 0]}]
-with_output_to_variable budget_text {report_arrival -scene $budget_scene -digits 3 $budget_reference}
-if {![regexp "\\($budget_clock \\^\\) r (\\S+):(\\S+)" $budget_text -> budget_early budget_late]} {
-  error "amo_slice.budgets.sdc: no arrival of $budget_clock at [get_full_name $budget_reference]"
+set budget_mean 0.0
+set budget_launch 0.0
+set budget_capture 0.0
+# With ideal clocks, before the tree is built, the budgets count from the
+# clock's edge and no register serves as reference.
+set budget_reference_at [lsearch $budget_core -reference_pin]
+if {$budget_reference_at >= 0} {
+  set budget_reference [lindex $budget_core [expr {$budget_reference_at + 1}]]
+  set budget_scenes [lmap scene [sta::scenes] { $scene name }]
+  set budget_scene [expr {"slow" in $budget_scenes ? "slow" : [lindex $budget_scenes 0]}]
+  with_output_to_variable budget_text {report_arrival -scene $budget_scene -digits 3 $budget_reference}
+  if {![regexp "\\($budget_clock \\^\\) r (\\S+):(\\S+)" $budget_text -> budget_early budget_late]} {
+    error "amo_slice.budgets.sdc: no arrival of $budget_clock at [get_full_name $budget_reference]"
+  }
+  set budget_mean [expr {($budget_early + $budget_late) / 2}]
+  set budget_launch [expr {$budget_late - $budget_mean}]
+  set budget_capture [expr {$budget_mean - $budget_early}]
 }
-set budget_mean [expr {($budget_early + $budget_late) / 2}]
-set budget_launch [expr {$budget_late - $budget_mean}]
-set budget_capture [expr {$budget_mean - $budget_early}]
 
 # Budgeted pin groups of each partition: pattern, direction, budget, and
 # whether the clock credit above is asked back. The record outputs of a bank

@@ -83,7 +83,25 @@ excerpt [lmap line [lrange [split $unconstrained "\n"] 1 end] {string trim $line
 
 utl::redirectStringBegin
 check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks
-set gaps [string trim [utl::redirectStringEnd]]
+set found [string trim [utl::redirectStringEnd]]
+
+# Leave out the spare cells, whose flops are clocked by a tie cell. A kind of
+# gap whose every item is a spare goes with them.
+set gaps {}
+set kind {}
+set items {}
+foreach line [concat [split $found "\n"] Warning:] {
+  if {[string match Warning:* $line]} {
+    if {$kind ne "" && ([llength $items] > 0 || ![regexp {^Warning: There (is|are) \d+} $kind])} {
+      lappend gaps $kind {*}$items
+    }
+    set kind $line
+    set items {}
+  } elseif {![string match *spare_* $line]} {
+    lappend items $line
+  }
+}
+set gaps [string trim [join $gaps "\n"]]
 set headlines [lsearch -all -inline -glob [split $gaps "\n"] Warning:*]
 report [expr {$gaps eq ""}] "constraint gaps" "[llength $headlines] kinds of gap"
 excerpt [lmap line [split $gaps "\n"] {string trim $line}] 8

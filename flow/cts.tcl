@@ -137,8 +137,9 @@ if {[info procs balance_clock_sinks] ne ""} {
 
 # Time the port budgets against the tree
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_level_sdc
 estimate_parasitics -placement
+read_partition_budgets
 report_clock_skew -digits 1
 report_stage 7_cts_built
 
@@ -181,8 +182,11 @@ report_stage 7_cts_delayed
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN
 
-# Hold repair with the delay cells freed and the port buffers held
-repair_hold_keeping_ports $HOLD_MARGIN
+# Repair hold with the delay cells freed and the port buffers held, where
+# the level's clocks are final here
+if {![info exists CTS_HOLD_REPAIR] || $CTS_HOLD_REPAIR} {
+  repair_hold_keeping_ports $HOLD_MARGIN
+}
 detailed_placement
 global_connect
 check_placement -verbose

@@ -67,21 +67,7 @@ detailed_placement
 puts "clock trunk: [llength $strip_sinks] sinks below the strip tap, [llength $north_sinks] below the north tap"
 set CLOCK_TREE_NETS [list [$strip_net getName] [$north_net getName] [[[$block findBTerm hclk] getNet] getName]]
 
-# Read the latest clock path inside a partition from its slow view
-proc insertion_delay {block slew} {
-  set view [open [file join $::env(BLOCK_DIR) $block abstract_slow.lib]]
-  set text [read $view]
-  close $view
-  regexp {lu_table_template\(template_2\)\s*\{[^\}]*index_1\("([^"]*)"\)} $text -> index
-  regexp {max_clock_tree_path;\s*cell_rise\(template_2\)\s*\{\s*values\("([^"]*)"\)} $text -> values
-  set index [split $index ,]
-  set values [split $values ,]
-  for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $slew} {incr i} {}
-  set low [lindex $index [expr {$i - 1}]]
-  set high [lindex $index $i]
-  set fraction [expr {max(0.0, min(1.0, ($slew - $low) / ($high - $low)))}]
-  return [expr {[lindex $values [expr {$i - 1}]] + $fraction * ([lindex $values $i] - [lindex $values [expr {$i - 1}]])}]
-}
+source [file join $::env(FLOW_DIR) partition_clocks.tcl]
 
 # Read a clock pin's arrival at the slow corner, midway between early and late
 proc clock_arrival {pin} {
@@ -91,43 +77,6 @@ proc clock_arrival {pin} {
   }
   return [expr {($early + $late) / 2}]
 }
-
-proc clock_slew {pin} {
-  with_output_to_variable text {report_checks -through $pin -path_delay max -fields slew -digits 1 -scenes slow}
-  foreach line [split $text "\n"] {
-    if {[string match "*[get_full_name $pin] *" $line] && [scan $line %f slew] == 1} {
-      return $slew
-    }
-  }
-  return 40.0
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-# Measure each partition's gap to the top registers
-proc partition_gaps {partitions} {
-  estimate_parasitics -placement
-  set mean [mean_clock_arrival core_clk slow]
-  set gaps {}
-  foreach name $partitions {
-    set pin [get_pins $name/core_clk]
-    set arrival [clock_arrival $pin]
-    set insertion [insertion_delay [[[[ord::get_db_block] findInst $name] getMaster] getName] [clock_slew $pin]]
-    set gap [expr {$arrival + $insertion - $mean}]
-    puts [format "%-8s clock pin %.1f ps, insertion %.1f ps, registers %+.1f ps off the top's mean of %.1f ps" \
-      $name $arrival $insertion $gap $mean]
-    dict set gaps $name $gap
-  }
-  return $gaps
-}
-
 
 # Even out the two taps, then the partitions against the top's registers
 proc tap_arrivals {} {
@@ -152,7 +101,7 @@ proc tap_arrivals {} {
 }
 
 proc balance_clock_sinks {} {
-  global CLOCK_DELAY_CELL PARTITION_CLOCK_BUFFER PARTITION_CLOCK_TOLERANCE PARTITION_CLOCK_ROUNDS
+  global CLOCK_DELAY_CELL PARTITION_CLOCK_TOLERANCE PARTITION_CLOCK_ROUNDS
   set block [ord::get_db_block]
   set ::clock_tree_built 1
 
@@ -180,61 +129,22 @@ proc balance_clock_sinks {} {
     detailed_placement
   }
 
-  set partitions {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend partitions [$inst getName]
-    }
-  }
-  set partitions [lsort $partitions]
-  puts "partition clocks as built"
-  set gaps [partition_gaps $partitions]
-
-  # Move the leaf buffer of each partition that is off by more than the
-  # tolerance beside its pin, in a size of its own
-  set buffer_master [[ord::get_db] findMaster $PARTITION_CLOCK_BUFFER]
-  set moved 0
-  dict for {name gap} $gaps {
-    if {abs($gap) <= $PARTITION_CLOCK_TOLERANCE} {
-      continue
-    }
-    set iterm [[$block findInst $name] findITerm core_clk]
-    set net [$iterm getNet]
-    set leaf [net_driver $net]
-    if {[llength [$net getITerms]] > 2 || $leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
-      set leaf [insert_buffer -buffer_cell $PARTITION_CLOCK_BUFFER -load_pins [get_pins $name/core_clk] \
-        -buffer_name ${name}_clock -net_name ${name}_clock_net]
-      set leaf [$block findInst [get_full_name $leaf]]
-    } else {
-      $leaf swapMaster $buffer_master
-    }
-    lassign [$iterm getAvgXY] ok x y
-    $leaf setLocation $x $y
-    $leaf setPlacementStatus PLACED
-    incr moved
-  }
-  if {$moved > 0} {
-    detailed_placement
-    set gaps [partition_gaps $partitions]
-  }
-
-  # Delay the partitions that are still early with delay cells ahead of the pin
-  for {set round 0} {$round < $PARTITION_CLOCK_ROUNDS} {incr round} {
-    set early {}
-    dict for {name gap} $gaps {
-      if {$gap < -$PARTITION_CLOCK_TOLERANCE} {
-        lappend early $name
+  # Bring the partitions to the levels' mean, as the repair of the routed
+  # layout measures them: each partition's mean insertion on its routed
+  # layout at the slew of its pin, not the latest path of its view, which
+  # left the banks' registers 36 ps early on layout top 30
+  foreach clock [partition_clock_names] {
+    for {set round 0} {$round < $PARTITION_CLOCK_ROUNDS} {incr round} {
+      if {[balance_partition_clocks $clock {estimate_parasitics -placement}] == 0} {
+        break
+      }
+      detailed_placement
+      estimate_parasitics -placement
+      if {[clock_means_spread [level_clock_means $clock]] <= $PARTITION_CLOCK_TOLERANCE / 2.0} {
+        break
       }
     }
-    if {[llength $early] == 0} {
-      break
-    }
-    foreach name $early {
-      insert_buffer -buffer_cell $CLOCK_DELAY_CELL -load_pins [get_pins $name/core_clk] \
-        -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay_net
-    }
-    detailed_placement
-    set gaps [partition_gaps $partitions]
+    report_clock_means [level_clock_means $clock] "of $clock after the tree"
   }
-  puts "moved $moved partition clock buffers, delayed in $round rounds"
+
 }

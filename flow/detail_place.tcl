@@ -7,6 +7,7 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
 # Repair slew, load and fanout, then setup with ideal clocks
 estimate_parasitics -placement
+read_partition_budgets
 repair_design
 repair_timing -setup
 

@@ -4,10 +4,6 @@ source [file join $::env(FLOW_DIR) load.tcl]
 source [file join $::env(FLOW_DIR) hold_repair.tcl]
 source [file join $::env(FLOW_DIR) clock_leaves.tcl]
 source [file join $::env(FLOW_DIR) budget_repair.tcl]
-# The tool's hooks, where the make include names them
-if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
-  source $::env(PNR_HOOKS)
-}
 open_stage_corners 9_fill
 set_dont_use $DONT_USE_CELLS
 set clock_layers [expr {[info exists CLOCK_TRUNK_LAYERS] ? [list -clock $CLOCK_TRUNK_LAYERS] : {}}]
@@ -21,7 +17,7 @@ set rules [file join $platform_dir rcx_patterns.rules]
 # the extracted wires, so that the register is chosen on them.
 proc read_constraints_again {} {
   if {[info exists ::SDC_AFTER_EXTRACTION] && $::SDC_AFTER_EXTRACTION} {
-    read_sdc $::env(SDC)
+    read_level_sdc
   }
   read_partition_budgets
 }
@@ -147,11 +143,15 @@ if {$worst_setup < $ECO_SETUP_MARGIN || $worst_hold < $ECO_HOLD_MARGIN || $limit
     }
     unbuffer_late_partition_pins
   }
-  if {![info exists ECO_REPAIR_DESIGN] || $ECO_REPAIR_DESIGN} {
+  set design_repair [expr {[info exists ECO_REPAIR_DESIGN] ? $ECO_REPAIR_DESIGN : 1}]
+  if {$design_repair eq "1"} {
     repair_design
   }
   repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
   repair_hold_keeping_ports $ECO_HOLD_MARGIN
+  if {$design_repair eq "after_hold"} {
+    repair_design -slew_margin [expr {[info exists ECO_SLEW_MARGIN] ? $ECO_SLEW_MARGIN : 0}]
+  }
   route_changes
   foreach clock $partition_clocks {
     report_clock_means [level_clock_means $clock] "of $clock, after the repair"

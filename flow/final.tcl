@@ -21,7 +21,7 @@ close $drc_report
 extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patterns.rules]
 # Port budgets on the extracted wires, where the level asks for it (eco.tcl)
 if {[info exists SDC_AFTER_EXTRACTION] && $SDC_AFTER_EXTRACTION} {
-  read_sdc $::env(SDC)
+  read_level_sdc
 }
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 -scenes slow \
   > [file join $report_dir final_setup_paths.rpt]

@@ -38,4 +38,10 @@ buffer_ports
 
 global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
 
+# Place the spare cells for later metal-only changes, where the level has them
+if {[info exists SPARE_GROUP]} {
+  source [file join $flow_dir spares.tcl]
+  place_spares
+}
+
 save_stage 4_global_place

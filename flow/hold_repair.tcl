@@ -38,7 +38,14 @@ proc repair_hold_keeping_ports {margin} {
   foreach net $nets { $net setDoNotTouch 1 }
   puts "hold repair: [llength $insts] port buffers held"
   unset_dont_use [get_lib_cells */$::HOLD_DELAY_CELLS]
-  repair_timing -hold -hold_margin $margin -max_buffer_percent $::HOLD_BUFFER_PERCENT
+  set options {}
+  if {[info exists ::HOLD_MISSED_ONLY] && $::HOLD_MISSED_ONLY} {
+    if {[info procs hold_repair_missed_only_options] eq ""} {
+      error "HOLD_MISSED_ONLY is set, but no hook hold_repair_missed_only_options is defined"
+    }
+    set options [hold_repair_missed_only_options]
+  }
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $::HOLD_BUFFER_PERCENT {*}$options
   set_dont_use [get_lib_cells */$::HOLD_DELAY_CELLS]
   foreach inst $insts { $inst setDoNotTouch 0 }
   foreach net $nets { $net setDoNotTouch 0 }

@@ -9,6 +9,22 @@ source [file join $flow_dir settings $level.tcl]
 
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
+# Source the tool's hooks, where the make include names them
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
+# Apply the level's repair settings to an opened database. A level that sets
+# CROSSTALK_REPAIR needs the tool's hook for it.
+proc apply_repair_settings {} {
+  if {[info exists ::CROSSTALK_REPAIR]} {
+    if {[info procs set_crosstalk_repair] eq ""} {
+      error "CROSSTALK_REPAIR is set, but no hook set_crosstalk_repair is defined"
+    }
+    set_crosstalk_repair $::CROSSTALK_REPAIR
+  }
+}
+
 # Read technology and cell views
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt $CELL_VTS {
@@ -42,12 +58,24 @@ proc read_corner_libraries {corner {scene ""}} {
   }
 }
 
+# Read the level's constraints. The flow's timing lifts the case analysis
+# of the ports in TIMING_FREE_PORTS: a net held constant gets no slew from
+# its driver in the layout tool's timing, so that the tree of such a port
+# would be repaired by a third of the slew that sign-off reads on it.
+proc read_level_sdc {} {
+  read_sdc $::env(SDC)
+  if {[info exists ::TIMING_FREE_PORTS]} {
+    unset_case_analysis [get_ports $::TIMING_FREE_PORTS]
+  }
+}
+
 # Open a saved stage with its constraints and wire values
 proc open_stage {stage {corner SS}} {
   global build_dir platform_dir
   read_corner_libraries $corner
   read_db [file join $build_dir $stage.odb]
-  read_sdc $::env(SDC)
+  apply_repair_settings
+  read_level_sdc
   source $platform_dir/setRC.tcl
 }
 
@@ -59,10 +87,11 @@ proc open_stage_corners {stage {tree_built 1}} {
   read_corner_libraries SS slow
   read_corner_libraries FF fast
   read_db [file join $build_dir $stage.odb]
+  apply_repair_settings
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
   set ::clock_tree_built $tree_built
-  read_sdc $::env(SDC)
+  read_level_sdc
 }
 
 # Read the partitions' budgets on their pins, where the level has them. The
@@ -71,7 +100,7 @@ proc open_stage_corners {stage {tree_built 1}} {
 proc read_partition_budgets {} {
   if {[info exists ::BUDGET_SDC]} {
     read_sdc $::BUDGET_SDC
-    if {[info exists ::budget_mean]} {
+    if {[info exists ::budget_reference_at] && $::budget_reference_at >= 0} {
       puts [format "partition budgets from %s, from a mean clock arrival of %.1f ps at %s" \
         $::BUDGET_SDC $::budget_mean [get_full_name $::budget_reference]]
     }

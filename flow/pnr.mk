@@ -65,12 +65,12 @@ endef
 # Files that each stage reads besides the checkpoint before it
 PNR_READS_1_floorplan     = $(PNR_FLOW)/floorplan.tcl $(wildcard $(PNR_FLOW)/floorplan_$(1).tcl) $(PNR_FLOW)/pins.tcl \
   $(PNR_FLOW)/load.tcl $(PNR_FLOW)/settings/common.tcl $(PNR_FLOW)/settings/$(1).tcl $(NETLIST_$(1)) \
-  $(or $(SDC_INPUTS_$(1)),$(SDC_$(1))) $(if $(filter amo_slice,$(1)),$(PNR_ABSTRACT_KEYS))
+  $(or $(SDC_INPUTS_$(1)),$(SDC_$(1))) $(if $(filter amo_slice,$(1)),$(PNR_ABSTRACT_KEYS)) $(PNR_HOOKS)
 PNR_READS_2_power         = $(PNR_FLOW)/power.tcl
 PNR_READS_3_scan_swap     = $(PNR_FLOW)/scan_swap.tcl
-PNR_READS_4_global_place  = $(PNR_FLOW)/global_place.tcl $(wildcard $(PNR_FLOW)/place_$(1).tcl)
+PNR_READS_4_global_place  = $(PNR_FLOW)/global_place.tcl $(wildcard $(PNR_FLOW)/place_$(1).tcl) $(PNR_FLOW)/spares.tcl
 PNR_READS_5_scan_stitch   = $(PNR_FLOW)/scan_stitch.tcl
-PNR_READS_6_detail_place  = $(PNR_FLOW)/detail_place.tcl
+PNR_READS_6_detail_place  = $(PNR_FLOW)/detail_place.tcl $(PNR_BUDGET_SDC_$(1))
 PNR_READS_7_cts           = $(PNR_FLOW)/cts.tcl $(wildcard $(PNR_FLOW)/cts_$(1).tcl) $(PNR_FLOW)/hold_repair.tcl \
   $(PNR_FLOW)/partition_clocks.tcl $(PNR_FLOW)/partition_insertion.tcl scripts/clock_latency.tcl
 PNR_READS_8_route         = $(PNR_FLOW)/route.tcl $(PNR_FLOW)/hold_repair.tcl

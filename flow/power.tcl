@@ -14,7 +14,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins $POWER_PIN_LAYER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $M5_STRAP_PITCH -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $M6_STRAP_PITCH -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $M6_STRAP_PITCH -offset $M6_STRAP_OFFSET
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -34,16 +34,29 @@ if {[llength $HARD_BLOCKS] > 0} {
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-  # Join each partition's M6 pins to the M7 straps and to its spine
-  foreach master $HARD_BLOCKS {
+  # Join each partition's M6 pins to the M7 straps and to its spine. Each
+  # partition has a grid of its own whose M7 straps continue the core grid's.
+  # Where they did not, the issue wires that climb over the south banks on M7
+  # ran into the core straps' ends at the banks' north edge, and detailed
+  # routing left 122 shorts with VSS there on one layout of three.
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $HARD_BLOCKS} {
+      continue
+    }
+    set name [$inst getName]
     set middle [dict get $SPINE_MIDDLES $master]
-    define_pdn_grid -name blocks_$master -voltage_domains CORE -macro -cells $master -halo {0 0 0 0}
-    add_pdn_stripe -grid blocks_$master -layer M7 -width 0.544 -spacing 0.544 -pitch $M7_STRAP_PITCH -offset 2.0
-    add_pdn_stripe -grid blocks_$master -layer M7 -width 0.544 -spacing [expr {$SPINE_STEP - 0.544}] \
+    set west [expr {[[$inst getBBox] xMin] / double($dbu)}]
+    set offset [expr {fmod(fmod($CORE_MARGIN + 2.0 - $west, $M7_STRAP_PITCH) + $M7_STRAP_PITCH, $M7_STRAP_PITCH)}]
+    puts [format "partition %s at x = %.3f um: M7 straps at offset %.3f um" $name $west $offset]
+    define_pdn_grid -name blocks_$name -voltage_domains CORE -macro -instances $name -halo {0 0 0 0}
+    add_pdn_stripe -grid blocks_$name -layer M7 -width 0.544 -spacing 0.544 -pitch $M7_STRAP_PITCH -offset $offset
+    add_pdn_stripe -grid blocks_$name -layer M7 -width 0.544 -spacing [expr {$SPINE_STEP - 0.544}] \
       -pitch [expr {2 * $SPINE_STEP}] -offset [expr {$middle - ($SPINE_PAIRS - 0.5) * $SPINE_STEP}] \
       -number_of_straps $SPINE_PAIRS
-    add_pdn_connect -grid blocks_$master -layers {M6 M7} -cut_pitch $V6_CUT_PITCH
-    add_pdn_connect -grid blocks_$master -layers {M7 M8}
+    add_pdn_connect -grid blocks_$name -layers {M6 M7} -cut_pitch $V6_CUT_PITCH
+    add_pdn_connect -grid blocks_$name -layers {M7 M8}
   }
 }
 

@@ -14,14 +14,16 @@ set congestion_report [file join $report_dir route_congestion.rpt]
 # edges short of tracks stops the stage, after its congestion report and
 # checkpoint are written for a look.
 set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTE_LAYER_ADJUSTMENT
-if {[catch {global_route -verbose -congestion_report_file $congestion_report} message]} {
-  global_route -allow_congestion -verbose -congestion_report_file $congestion_report
+set timing_driven [expr {[info exists ROUTE_CRITICAL_NETS] ? [list -critical_nets_percentage $ROUTE_CRITICAL_NETS] : {}}]
+if {[catch {global_route -verbose {*}$timing_driven -congestion_report_file $congestion_report} message]} {
+  global_route -allow_congestion -verbose {*}$timing_driven -congestion_report_file $congestion_report
   save_stage 8_global_route
   error "global route left gcell edges short of tracks ($message), see $congestion_report"
 }
 
 # Repair with the routed wires, then legalize and reroute what moved
 estimate_parasitics -global_routing
+read_partition_budgets
 report_stage 8_global_route_first
 repair_design
 global_route -start_incremental
@@ -29,7 +31,9 @@ detailed_placement
 global_route -end_incremental
 
 repair_timing -setup -setup_margin $SETUP_MARGIN
-repair_hold_keeping_ports $HOLD_MARGIN
+if {![info exists ROUTE_HOLD_REPAIR] || $ROUTE_HOLD_REPAIR} {
+  repair_hold_keeping_ports $HOLD_MARGIN
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -4,9 +4,13 @@ set HARD_BLOCKS {amo_bank amo_order}
 
 # floorplan
 # The partitions stand in three columns between a north band and a south
-# strip, and the outline is held at 2:1 by the side margins.
-set NORTH_BAND 30.144
-set SOUTH_STRIP 40.128
+# strip, and the outline is held at 2:1 by the side margins. East of the
+# issue multiplexer the strip carries the request data westwards and the
+# issue bus eastwards, some 1,460 nets across one cut, and at 38 um of rows
+# global routing left 54 to 101 gcell edges there short of tracks. The strip
+# took 5.952 um from the band, whose ring wires need fewer tracks.
+set NORTH_BAND 24.192
+set SOUTH_STRIP 46.08
 set DIE_HEIGHT [snap_up [expr {$SOUTH_STRIP + $ORDER_HEIGHT + $NORTH_BAND}] [expr {3 * $GRID_Y}]]
 set SOUTH_STRIP [expr {$DIE_HEIGHT - $ORDER_HEIGHT - $NORTH_BAND}]
 set DIE_WIDTH [expr {2 * $DIE_HEIGHT}]
@@ -44,6 +48,10 @@ set RING_FRACTIONS {0.333 0.667}
 set SCAN_PIN_SPACING 0.6
 
 # power grid
+# The top's M6 straps and the M8 mesh keep their places against the
+# partitions, which stand 5.952 um higher than on layout top 30: M6 straps
+# that met the south banks' edge there left 110 shorts with the issue wires.
+set M6_STRAP_OFFSET 1.065
 # The M8 and M9 mesh carries each net on 2 um straps every 6 um, VSS 3 um
 # ahead of VDD. The M8 offset leaves a gap at the partitions' south edge, so
 # that their M7 straps stop short of the strip. The bump points of
@@ -51,7 +59,7 @@ set SCAN_PIN_SPACING 0.6
 # together with them.
 set MESH_WIDTH 2.0
 set MESH_PITCH 6.0
-set M8_MESH_OFFSET 1.548
+set M8_MESH_OFFSET 1.5
 set M9_MESH_OFFSET 3.87
 set V6_CUT_PITCH {0.078 0.08}
 # Sign-off draws a partition's whole current from the middle of its M6 supply
@@ -61,6 +69,19 @@ set V6_CUT_PITCH {0.078 0.08}
 set SPINE_MIDDLES {amo_bank 95.312 amo_order 49.232}
 set SPINE_STEP 0.768
 set SPINE_PAIRS 1
+
+# timing
+# The scan enable is held low in the functional constraints. The flow's
+# timing frees it, so that its tree is repaired by the slew that sign-off
+# reads on it (load.tcl).
+set TIMING_FREE_PORTS {scan_en}
+
+# repair
+# Repairs in the layout tool would also buffer every net into or over a
+# partition for sharper edges, against crosstalk that no limit asks for. At
+# the global route of layout top 30 that put in 21,646 buffers and cost
+# 497 ps of setup. Slew, load and timing repairs stay.
+set CROSSTALK_REPAIR 0
 
 # placement
 # The top's cells are few and sit in the band and the strip. A low target
@@ -76,15 +97,15 @@ set PORT_BUFFER_MARGIN 2
 
 # clock tree
 set CLOCK_TAP_BUFFER BUFx16f_ASAP7_75t_R
-# A partition whose registers are clocked further than the tolerance from
-# the top's gets a leaf buffer beside its clock pin, and delay cells while it
-# is early (cts_amo_slice.tcl). The repair of the routed top evens out the
-# levels' mean arrivals again on the extracted wires, with at most this many
-# delay cells ahead of a partition's clock pin and the cell that drives the
-# pin sized among these (partition_clocks.tcl).
-set PARTITION_CLOCK_BUFFER BUFx12_ASAP7_75t_R
+# The tree stage brings each partition's registers within the tolerance of
+# the levels' mean, measured as the repair of the routed top measures it:
+# each partition's mean insertion on its routed layout at its pin's slew
+# (partition_clocks.tcl). The repair of the routed top checks the balance
+# on the extracted wires and mends what moved.
 set PARTITION_CLOCK_TOLERANCE 20
 set PARTITION_CLOCK_ROUNDS 4
+# Early partitions get at most this many delay cells ahead of their clock
+# pin, and the cell that drives the pin is sized among the sizes below.
 set PARTITION_CLOCK_CELLS 8
 # The north banks' pins hang at the tree's leaves and came 28 to 33 ps after
 # the top's own registers with their largest driver, so every other level
@@ -106,6 +127,24 @@ set PARTITION_CLOCK_REACH 20
 set PARTITION_CLOCK_SIZES {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R
   BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 
+# spare cells
+# Each group holds two flops, two each of NAND2, NOR2, inverter and buffer,
+# and an AO22 that serves as the 2:1 mux with one of the inverters on its
+# select, all tied low. Groups stand evenly along the strip, the band and
+# the row channels at no more than this pitch (um), which keeps every cell of
+# the top within about 42 um of one (spares.tcl).
+set SPARE_GROUP {
+  dff   DFFHQNx1_ASAP7_75t_R 2
+  nand2 NAND2x1_ASAP7_75t_R  2
+  nor2  NOR2x1_ASAP7_75t_R   2
+  inv   INVx1_ASAP7_75t_R    2
+  mux   AO22x1_ASAP7_75t_R   1
+  buf   BUFx2_ASAP7_75t_R    2
+}
+set SPARE_TIE TIELOx1_ASAP7_75t_R
+set SPARE_PITCH 80
+set SPARE_LANES {strip band channels}
+
 # routing
 # At global route the strip's clock east of x = 280 um comes about 60 ps
 # later than after the tree (the issue multiplexer's region is crowded, and
@@ -113,22 +152,35 @@ set PARTITION_CLOCK_SIZES {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
 # path into u_bank0's scan_in reads 49 ps short. Extraction gained 40 ps on
 # layout top 7, so the top routes in detail from -60 ps on.
 set ROUTE_START_SLACK -60
+# Global routing goes without timing. Routed by slack, the issue bus and
+# the request data east of the issue multiplexer left 420 gcell edges over
+# their adjusted capacity against 114 without, and 5 ps less setup slack.
+set ROUTE_CRITICAL_NETS 0
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7
+# Hold is repaired after global routing, once the levels' clocks are final
+# (route.tcl), and the tree stage repairs setup only. The repair pads only
+# the ends that miss the margin: padding those that met it narrowly too, it
+# put 3,761 delay cells on 938 failing ends, and on the extracted wires
+# 1,763 of them kept 40 ps of hold without them (trials j and m1). The
+# routed top keeps 8 ps of hold.
+set CTS_HOLD_REPAIR 0
+set HOLD_MISSED_ONLY 1
+set ECO_HOLD_MARGIN 8
 # Clock trunks cross the partitions, so they are kept to the upper layers.
 # On the layers below they doubled the tree's latency at global route.
 set CLOCK_TRUNK_LAYERS M5-M7
-# On the extracted top, repair_design rebuffered 799 nets for slew and length,
-# mostly at the edge of the issue multiplexer's region, and the reroute left
-# 1,073 violations there. The repair of the routed top mends setup and hold
-# alone.
-set ECO_REPAIR_DESIGN 0
-# 6,522 delay cells stood on the routed top 28, most of them on the reissue
-# payload from u_order to the strip's hold register, and 4,481 of them at
-# paths with more than 100 ps of hold slack at FF, left from repairs on the
-# clocks before the routed balance. The repair of the routed top takes out
-# each one whose loads keep this much hold slack (ps) without it, where its
-# output net spans at most ECO_HOLD_REACH (um) (hold_repair.tcl).
+# The repair of the routed top mends slew and load after its hold repair,
+# whose delay cells drove 170 um ring wires at up to 495 ps of slew (trial h).
+set ECO_REPAIR_DESIGN after_hold
+# It keeps this share (percent) of the slew limit in hand: a pin that the
+# flow read under 320 ps came to 325.5 ps at sign-off (trial k).
+set ECO_SLEW_MARGIN 5
+# The repair of the routed top checks the delay cells in place: each one
+# whose loads keep this much hold slack (ps) without it, where its output
+# net spans at most ECO_HOLD_REACH (um), is taken out (hold_repair.tcl). On
+# the routed top 28, 4,481 of 6,522 were, left from repairs on clocks that
+# the routed balance moved.
 set ECO_HOLD_KEPT 40
 set ECO_HOLD_REACH 20
 # On a path that misses setup, a partition's budget among them, each hold
@@ -138,12 +190,10 @@ set ECO_LATE_HOLD_KEPT 10
 # The top's clock moves by up to 90 ps between the tree and the routed layout,
 # so its port budgets are read again on the extracted wires (eco.tcl).
 set SDC_AFTER_EXTRACTION 1
-# The partitions' port budgets, read on their pins in the repair of the
-# routed top, after the levels' clocks are balanced, with this much (ps)
-# asked beyond each (load.tcl, eco.tcl). Read from the clock tree on, they
-# made the tree's and the global route's repairs resize over 21,000 cells
-# against clocks that the routed balance moves again, and global routing
-# failed in two trials of three.
+# The partitions' port budgets are read on their pins from the repair after
+# placement on, and again whenever the clocks change, with this much (ps)
+# asked beyond each (load.tcl). Global routing keeps no edge short of tracks
+# with them (layout top 31).
 set BUDGET_SDC constraints/amo_slice.budgets.sdc
 set BUDGET_MARGIN 10
 # Paths from a partition's outputs are credited up to 30 ps of their shared
