@@ -8,6 +8,7 @@ from collections import Counter, defaultdict
 
 # Name prefixes of the cells that layout adds, by step
 ADDED = [
+    ("spare cell", re.compile(r"^spare_")),
     ("hold buffer", re.compile(r"^hold(_kept)?\d+$")),
     ("timing repair", re.compile(r"^(rebuffer|split|clone)\d+$")),
     ("slew and length repair", re.compile(r"^(load_slew|max_length|wire|max_cap|fanout)\d+$")),
