@@ -36,17 +36,18 @@ def window_of(path, columns, rows, width, height):
         fail(f"{path} has {len(tops)} top cells")
     # The clip keeps whole rails and straps that cross the window, and whole
     # cells that stand across its edge, so the window is the one that holds
-    # the centre of the largest layer that the clip cut to about one window
-    largest = None
+    # the centre of all the layers that the clip cut to about one window.
+    # The largest such layer alone put two clips of the ordering partition,
+    # whose windows are 9.5 um tall, on one window.
+    cut = None
     for layer in layout.layer_indexes():
         box = tops[0].dbbox_per_layer(layer)
         if not box.empty() and box.width() <= 1.5 * width and box.height() <= 1.5 * height:
-            if largest is None or box.area() > largest.area():
-                largest = box
-    if largest is None:
+            cut = box if cut is None else cut + box
+    if cut is None:
         fail(f"{path} has no layer cut to one window")
-    x = largest.center().x
-    y = largest.center().y
+    x = cut.center().x
+    y = cut.center().y
     column = int(math.floor(x / width))
     row = int(math.floor(y / height))
     if not (0 <= column < columns and 0 <= row < rows):

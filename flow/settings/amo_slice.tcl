@@ -162,19 +162,21 @@ set MAX_ROUTING_LAYER M7
 # (route.tcl), and the tree stage repairs setup only. The repair pads only
 # the ends that miss the margin: padding those that met it narrowly too, it
 # put 3,761 delay cells on 938 failing ends, and on the extracted wires
-# 1,763 of them kept 40 ps of hold without them (trials j and m1). The
-# routed top keeps 8 ps of hold.
+# 1,763 of them kept 40 ps of hold without them (trials c11 and c13). The
+# routed top keeps 15 ps of hold: with 8 ps, sign-off read 2.8 ps at FF on
+# the ring and request ports, whose input delays count from the register
+# nearest the mean arrival at each corner, and 11.7 ps with 15 ps.
 set CTS_HOLD_REPAIR 0
 set HOLD_MISSED_ONLY 1
-set ECO_HOLD_MARGIN 8
+set ECO_HOLD_MARGIN 15
 # Clock trunks cross the partitions, so they are kept to the upper layers.
 # On the layers below they doubled the tree's latency at global route.
 set CLOCK_TRUNK_LAYERS M5-M7
 # The repair of the routed top mends slew and load after its hold repair,
-# whose delay cells drove 170 um ring wires at up to 495 ps of slew (trial h).
+# whose delay cells drove 170 um ring wires at up to 495 ps of slew (trial c8).
 set ECO_REPAIR_DESIGN after_hold
 # It keeps this share (percent) of the slew limit in hand: a pin that the
-# flow read under 320 ps came to 325.5 ps at sign-off (trial k).
+# flow read under 320 ps came to 325.5 ps at sign-off (trial c12).
 set ECO_SLEW_MARGIN 5
 # The repair of the routed top checks the delay cells in place: each one
 # whose loads keep this much hold slack (ps) without it, where its output

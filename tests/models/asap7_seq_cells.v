@@ -33,6 +33,15 @@ module SDFHx4_ASAP7_75t_R (QN, D, SE, SI, CLK);
   always @(posedge CLK) QN <= #0.02 ~(SE ? SI : D);
 endmodule
 
+// Plain flop of the top's spare cells
+
+module DFFHQNx1_ASAP7_75t_R (QN, D, CLK);
+  output reg QN;
+  input D, CLK;
+
+  always @(posedge CLK) QN <= #0.02 ~D;
+endmodule
+
 // The enable is latched while the clock is low, and SE opens the gate
 
 module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
