@@ -65,10 +65,10 @@ The request and response ports are on the south edge. The response pins lie
 under the middle of the slice, and the request pins east of them, from
 x = 314 to 494 um. The ring
 enters on the west edge and leaves on the east edge, both near the north
-corner. Its budgets (625 ps in, 650 ps out) allow for distant neighbours.
+corner, from y = 238.3 to 259.3 um (232.4 to 259.3 um before release 1.2). Its budgets (625 ps in, 650 ps out) allow for distant neighbours.
 AHB-Lite, the clocks and the resets are on the north edge about the
 centre. The scan ports are on the north edge too, each partition's above its
-own scan pins (layout top 30): bits 0 to 7 (``u_bank0`` and ``u_bank1``) at
+own scan pins (layouts top 30 and 31): bits 0 to 7 (``u_bank0`` and ``u_bank1``) at
 x = 153.5 to 163.1 um, bits 8 to 15 (``u_bank2`` and ``u_bank3``) at 357.0 to
 366.6 um, bits 16 to 19 (``u_order``) at 265.0 to 269.8 um, and ``scan_en``
 with the top's own chains, bits 20 to 24, at 270.4 to 277.0 um. The pin
@@ -87,14 +87,17 @@ deliver ``core_clk`` to the slice's clock pin early by that insertion delay,
 as for any hardened block. The response port has no ready signal, so the
 fabric must take one response in every cycle.
 
-On layout top 30 the mean arrival of ``core_clk`` at the slice's registers
-is 586.3 ps at SS, 426.3 ps at TT and 333.0 ps at FF from the clock port,
-and that of ``hclk`` 118.1 ps at SS (the top's whole sign-off run). At each
+On layout top 31 the mean arrival of ``core_clk`` at the slice's registers
+is 558.5 ps at SS, 402.6 ps at TT and 311.6 ps at FF from the clock port,
+and that of ``hclk`` 120.3 ps at SS (the top's whole sign-off run). At each
 partition's boundary the top's tree delivers the clock so that the
 partition's registers, 221.3 ps (bank) and 307.5 ps (ordering partition)
 after its clock pin at SS, switch with the top's: flat at SS, every level's
-mean lies within 11.3 ps of the slice's mean of 586.2 ps (``u_order``
-574.9 ps, ``u_bank3`` 590.8 ps).
+mean lies within 9.7 ps of the slice's mean of 548.8 ps (``u_order``
+543.0 ps, the top's own registers 558.5 ps). The top's tree stage already
+balances the levels this way, by each partition's mean insertion on its
+routed layout at the slew of its clock pin, and the repair of the routed
+top found them within 4.2 ps of the mean and added no cell.
 
 
 Resets
@@ -129,8 +132,8 @@ Write-data ring
 
 The 576-bit write-data ring passes through two register stages, each a
 column of 576 flip-flops placed by script in the north band (cell outlines
-from y = 232.5 to 259.2 um): stage 1 at x = 166.6 to 181.2 um and stage 2,
-whose outputs are ``ring_out``, at x = 340.6 to 354.5 um (layout top 30). ``ring_in`` enters
+from y = 238.4 to 259.2 um): stage 1 at x = 165.3 to 183.9 um and stage 2,
+whose outputs are ``ring_out``, at x = 339.2 to 357.2 um (layout top 31). ``ring_in`` enters
 on the west edge and ``ring_out`` leaves on the east edge, so the ring adds
 two cycles of latency and each leg is about 173 um. Its port budgets are
 625 ps in and 650 ps out from the mean clock arrival.
@@ -142,11 +145,121 @@ Power
 ``VDD`` and ``VSS`` are reached on the slice's M9 mesh. The slice spends its
 own 2.5% of static drop per rail internally, 1.75% at its top level and
 0.75% inside each partition, so your grid must hold the supply at the slice's
-M9 pins. On layout top 30 the top's drop is 0.77% on VDD and 1.08% on VSS
+M9 pins. On layout top 31 the top's drop is 0.77% on VDD and 0.91% on VSS
 with the chip's bumps as sources, each partition's own is 0.21% (bank) and
 0.42% (ordering partition), and the two added at each instance come to at
-most 1.11% (``u_bank1``, VSS; ``make ir-levels``). The 26 SRAM macros take about 56.5 mW at full load, and the logic's
+most 1.11% (``u_bank1``, VSS; ``make ir-levels``). Each partition's M7 straps
+continue the top's core grid, so that the top's wires over the partitions
+meet no strap end at their edges. The 26 SRAM macros take about 56.5 mW at full load, and the logic's
 power is given with the hand-off from the sustained workload's activity.
+
+
+Spare cells
+-----------
+
+The top holds 20 groups of spare cells for a metal-only change, 240 cells
+counted apart from the logic and named ``spare_GROUP_KIND_INDEX``. Each group
+has two ``DFFHQNx1`` flip-flops, two each of ``NAND2x1``, ``NOR2x1``,
+``INVx1`` and ``BUFx2``, and one ``AO22x1``, which serves as a 2:1 mux with
+one of the group's inverters on its select. A ``TIELOx1`` in the middle of
+each group holds every input low, the flip-flops' clocks included, on the
+net ``spare_GROUP_low``. The groups stand along the south strip, the north
+band and the row channels between the banks, at a pitch of at most 80 um,
+so that every cell of the top's logic lies within 42.7 um of a group's
+centre on layout top 31 (``scripts/spare_cells.py``). The combinational
+spares are held from repair (dont_touch); the flip-flops are not clocked,
+so the clock tree and the scan chains leave them. To use a cell, you cut
+its inputs from the tie net and wire them in metal; a flip-flop also needs
+a clock leaf beside it, since no clock net reaches it.
+
+.. list-table:: Spare groups on layout top 31, centres of their cells (um)
+   :header-rows: 1
+   :widths: 12 40 24 24
+
+   * - Group
+     - Place
+     - x
+     - y
+   * - 0
+     - south strip
+     - 38.8
+     - 22.6
+   * - 1
+     - south strip
+     - 112.9
+     - 22.6
+   * - 2
+     - south strip
+     - 186.9
+     - 22.6
+   * - 3
+     - south strip
+     - 261.0
+     - 22.6
+   * - 4
+     - south strip
+     - 335.1
+     - 22.6
+   * - 5
+     - south strip
+     - 409.1
+     - 22.6
+   * - 6
+     - south strip
+     - 483.2
+     - 22.6
+   * - 7
+     - north band
+     - 38.8
+     - 248.8
+   * - 8
+     - north band
+     - 112.9
+     - 248.8
+   * - 9
+     - north band
+     - 186.9
+     - 248.8
+   * - 10
+     - north band
+     - 261.0
+     - 248.8
+   * - 11
+     - north band
+     - 335.1
+     - 248.8
+   * - 12
+     - north band
+     - 409.1
+     - 248.8
+   * - 13
+     - north band
+     - 483.2
+     - 248.8
+   * - 14
+     - row channel, west
+     - 41.1
+     - 141.1
+   * - 15
+     - row channel, west
+     - 104.6
+     - 141.1
+   * - 16
+     - row channel, west
+     - 168.2
+     - 141.1
+   * - 17
+     - row channel, east
+     - 353.3
+     - 141.1
+   * - 18
+     - row channel, east
+     - 416.9
+     - 141.1
+   * - 19
+     - row channel, east
+     - 480.4
+     - 141.1
 
 
 Partition budgets
@@ -253,25 +366,23 @@ How the top keeps the budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's own constraints see only the partitions' timing views, which leave
-the partitions' pins far more slack than the budgets do. The repair of the
-routed top therefore reads the budgets on the partitions' pins as well
-(``constraints/amo_slice.budgets.sdc``; constraints/README.rst), once it has
-balanced the levels' clocks: an input pin becomes an end whose required time
-is its budget, and an output pin a start at the time that its budget leaves
-the partition, from the register nearest the slice's mean arrival with that
-register's on-chip variation at SS taken back. The flow asks 10 ps beyond
-each budget, and 30 ps more at the outputs that end in the top, for the
-shared clock path that the timer credits and the check does not. Before its
-setup and hold repairs it takes out the delay cells on late paths where
-10 ps of hold remain without them, and the buffer chains at late response,
-scan and reset pins that span up to 200 um, which the earlier stages' repairs
-had left for the wire as it then was (flow/budget_repair.tcl). Each
-partition's scan ports stand on the north edge above its scan pins (section
-Pins). Read from the clock tree on instead, the budgets made the repairs
-work against clocks that the routed balance moves again, and global routing
-failed; the trials are in runs/amo_slice_closure_top30.rst.
+the partitions' pins far more slack than the budgets do. The top's flow
+therefore reads the budgets on the partitions' pins as well
+(``constraints/amo_slice.budgets.sdc``; constraints/README.rst), from the
+repair after placement on and again whenever the clocks change: an input pin
+becomes an end whose required time is its budget, and an output pin a start
+at the time that its budget leaves the partition, from the register nearest
+the slice's mean arrival with that register's on-chip variation at SS taken
+back. Before the clock tree is built they count from the clock's edge. The
+flow asks 10 ps beyond each budget, and 30 ps more at the outputs that end
+in the top, for the shared clock path that the timer credits and the check
+does not. Since the tree stage already balances the levels as the routed
+layout has them, no later stage lays buffers or delay cells on a budget path
+that a later one takes out: on layout top 31 the repair of the routed top
+took out none (flow/budget_repair.tcl). Each partition's scan ports stand on
+the north edge above its scan pins (section Pins).
 
-.. list-table:: Margin of each port group on layout top 30, budget less the top's worst pin (ps)
+.. list-table:: Margin of each port group on layout top 31, budget less the top's worst pin (ps)
    :header-rows: 1
    :widths: 28 12 12 12 12 12
 
@@ -282,83 +393,84 @@ failed; the trials are in runs/amo_slice_closure_top30.rst.
      - ``u_bank3``
      - ``u_order``
    * - bank ``issue_*`` (in)
-     - 54.6
-     - 157.1
-     - 110.7
-     - 216.7
+     - 175.6
+     - 190.0
+     - 182.1
+     - 218.1
      -
    * - bank ``rec_*`` (out)
-     - 255.6
-     - 261.8
-     - 279.4
-     - 288.5
+     - 260.2
+     - 266.2
+     - 287.5
+     - 303.3
      -
    * - bank ``sweep_busy`` (out)
-     - 346.4
-     - 209.2
-     - 136.0
-     - 179.4
+     - 458.0
+     - 562.1
+     - 432.6
+     - 447.6
      -
    * - ``core_rst_n`` (in)
-     - 84.6
-     - 129.8
-     - 41.5
-     - 15.5
-     - 175.9
+     - 120.0
+     - 110.6
+     - 236.2
+     - 138.9
+     - 256.5
    * - ``scan_in`` (in)
-     - 15.0
-     - 48.7
-     - 84.5
-     - 113.6
-     - 132.9
+     - 109.4
+     - 81.1
+     - 137.0
+     - 73.6
+     - 142.9
    * - ``scan_out`` (out)
-     - 81.3
-     - 96.5
-     - 95.1
-     - 116.7
-     - 99.2
+     - 194.9
+     - 149.5
+     - 196.6
+     - 126.1
+     - 207.1
    * - order ``rec*_*`` (in)
      -
      -
      -
      -
-     - 72.0
+     - 83.2
    * - order ``reissue_*`` (out)
      -
      -
      -
      -
-     - 127.2
+     - 283.5
    * - order ``rsp_*`` (out)
      -
      -
      -
      -
-     - 75.9
+     - 97.5
    * - order ``park_event``, ``wake_event`` (out)
      -
      -
      -
      -
-     - 113.4
+     - 439.5
 
 The figures are those of ``make partition-budgets`` in the fresh clone's
-``make signoff`` of ``b5e1878``, on the sign-off runs' parasitics of all
-three levels (Sign-off of layout top 30, in the run folder). There each
-level's registers were clocked within 15.6 ps of one another at SS: the
-partitions' means lay at 576.1 ps (``u_order``) to 591.7 ps (``u_bank3``).
+``make signoff`` of ``bd82c71``, on the sign-off runs' parasitics of all
+three levels (Sign-off of layout top 31, in the run folder). There each
+partition's registers were clocked within 7.4 ps of one another at SS: the
+partitions' means lay at 544.3 ps (``u_order``) to 551.7 ps (``u_bank2``).
 
-Every budget holds at every place. The smallest margins are ``u_bank0``'s
-scan inputs (15.0 ps), where the port stands 30 um above the pin and the
-path carries the delay cells that hold at FF needs against the bank's scan
-input, and ``u_bank3``'s reset (15.5 ps). The record channel between the
+Every budget holds at every place. The smallest margins are the south-east
+and south-west banks' scan inputs (73.6 ps at ``u_bank3``, 81.1 ps at
+``u_bank1``), whose ports stand on the north edge above the north banks'
+scan pins and reach the south banks over the north ones. Release 1.1 left
+15.0 ps there, with delay cells of earlier stages on the path. The record channel between the
 banks and ``u_order`` is judged from both sides: each bank's record outputs
 with ``u_order``'s view, and ``u_order``'s record inputs with the banks'
 views. The repair of the routed top reads both budgets at once, which leave
 the channel 60 ps between them, less its 10 ps beyond each.
 
 The budgets were not tightened where they leave large margins (the banks'
-record and sweep outputs, and the issue inputs away from ``u_bank0``). A
+record and sweep outputs, and the issue inputs). A
 tighter budget changes the partitions' constraints, and so their layouts and
 sign-off, and was left for a later release.
 
@@ -371,8 +483,9 @@ Known limits
 * Sign-off's DRC deck checks a sample of 10 um windows, a fifth of the
   top's 1,431 (287); further seeds draw other windows. The README names the
   windows that the runs of this release checked.
-* The layout flow's timing gives a long resistive net about a third of the
-  slew that sign-off's gives at its far pins (281.4 ps against 951.3 ps on
-  one scan enable net of layout top 28, on the same parasitics). Nets whose
-  slew only sign-off judges, such as the scan enable tree, are therefore
-  built and repaired by their geometry.
+* The functional constraints hold ``scan_en`` at 0, and the layout tool
+  gives a net held constant no slew from its driver, where sign-off's timer
+  does. The flow's timing therefore lifts that case analysis, and the two
+  then read within 0.3 ps on the scan enable nets of layout top 30. The
+  repair of the routed top still parts the scan enable tree's far leaves by
+  their geometry, as before the cause was found.

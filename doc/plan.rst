@@ -987,8 +987,9 @@ area at 54% utilization. The ordering partition was first drawn 86.976 um wide,
 exactly as tall as the bank column (190.080 um), but about 2,400 nets had to
 cross the line between its two rows of macros over some 2,240 tracks, so it is
 98.496 um wide. The channels are 11.52 um, the widest on the placement grid
-within 12 um. The rows add up to 30.144 + 190.080 + 40.128 = 260.352 um, and a
-2:1 outline on that height is 520.704 um wide. The columns take
+within 12 um. The rows add up to 30.144 + 190.080 + 40.128 = 260.352 um (the
+north band, the partitions and the south strip), and a 2:1 outline on that
+height is 520.704 um wide. The columns take
 2 x 190.656 + 98.496 + 2 x 11.520 = 502.848 um, which leaves 8.928 um at the
 west and east edges. The outline is 520.704 x 260.352 um (0.1356 mm2).
 
@@ -1075,10 +1076,23 @@ to M7 below the band. The top then routed in detail with no fault (runs
 folder, Issue multiplexer split and request pins).
 
 The outline follows from the partitions at 54% utilization, the 11.52 um
-channels (the widest on the placement grid within 12 um) and the top's bands
-(north 30.144 um, south strip 40.128 um): **520.704 x 260.352 um**, a 2:1
-rectangle with its long side south, **135,566 um2** (0.1356 mm2). The
-partitions' and the top's sizes above are the frozen floorplan.
+channels (the widest on the placement grid within 12 um) and the top's bands:
+**520.704 x 260.352 um**, a 2:1 rectangle with its long side south,
+**135,566 um2** (0.1356 mm2). The partitions' sizes and the outline above
+are the frozen floorplan.
+
+Release 1.2 moved 5.952 um of height from the north band to the south strip,
+which are now 24.192 um and 46.080 um, and the outline stayed. Once the top
+no longer buffered every net into the partitions, its global routes still
+crossed the strip east of the issue multiplexer with 1,460 nets at one cut
+(x = 318 um), the request payload westwards and the issue bus eastwards, and
+54 to 101 gcell edges there were short of tracks in five placements. With
+the taller strip none was. The band is then below the 26.3 um that the
+sizing above asks for the ring at 60% use of M4 and M6: the ring's 576 wires
+take about three quarters of those tracks over the band's rows, and it routed
+without a fault. The partitions stand 5.952 um higher, and the top's M6
+straps and M8 mesh moved with them (Area, power and routing room of the top,
+in the run folder).
 
 
 Verification

@@ -35,16 +35,16 @@ amo_slice,bench_latency_cycles,7
 amo_slice,bench_retired_per_kcycle,1000
 amo_slice,bench_sameline_per_kcycle,1000
 amo_slice,bench_wake_cycles,6
-amo_slice,cell_area_um2,4831.52
+amo_slice,cell_area_um2,3051.3
 amo_slice,core_area_um2,133837
 amo_slice,die_area_um2,135566
 amo_slice,excepted_endpoints,324
 amo_slice,exceptions,14
-amo_slice,hold_slack_ns,0.005803
+amo_slice,hold_slack_ns,0.011668
 amo_slice,max_delays_ns,11.25
 amo_slice,period_ns,1.25
-amo_slice,power_mw,167.818
-amo_slice,setup_slack_ns,0.098358
+amo_slice,power_mw,160.065
+amo_slice,setup_slack_ns,0.092986
 amo_slice,synth_cells,12120
 amo_slice,timed_endpoints,28252
-amo_slice,wire_length_um,986991
+amo_slice,wire_length_um,886586

@@ -633,3 +633,62 @@ the utilization of the core. The inputs are the working tree on top of
      - 4,832 (68.5%), 43,288 cells by sign-off's count
      - every partition budget kept at every place; figures with the
        budgets read, which ask 10 ps beyond each
+   * - top e1
+     - top 30's tree stage routed globally with and without the repairs'
+       crosstalk buffering (Area, power and routing room of the top:
+       layout top 31, in this folder)
+     - ``8_global_route``
+     - -487.1 and +9.6
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - 21,646 buffers with it, 21 without
+   * - top c1 to c7
+     - crosstalk buffering off, the tree balanced by the partitions' routed
+       insertion, budgets from placement on, then global route without
+       timing, spare cells, other straps, budgets later, a wider or blocked
+       multiplexer region, a taller die
+     - ``8_global_route``
+     - -
+     - -
+     - -
+     - 54 to 302
+     - -
+     - -
+     - short edges all in the strip east of the issue multiplexer; the
+       taller die (c7) routed globally but left 110 M6 shorts
+   * - top c8 to c15
+     - the strip 5.952 um taller and the band shorter, straps moved with the
+       partitions; then hold repair variants, estimates from extraction rules
+     - ``final``
+     - +53.3 to +107.1
+     - 0
+     - +8.4 to +15.3
+     - 0
+     - 0 or 122 to 127
+     - -
+     - hold repair of missed ends only took the delay cells from 4,193 to
+       882 with none surplus; c14 left 122 shorts at strap ends
+   * - top c16
+     - ``114bd81``; ``make signoff`` in a fresh clone
+     - ``final``
+     - 95.7
+     - 0
+     - 8.8
+     - 0
+     - 0
+     - 3,124 (67.2%), 24,107 logic cells and 240 spares
+     - each partition's M7 straps on the core grid's places; none of 1,241
+       delay cells surplus in the routed repair; sign-off hold +2.8 ps at FF
+   * - top 31 (c17)
+     - ``bd82c71``; ``make signoff`` in a fresh clone
+     - ``final``
+     - 95.7
+     - 0
+     - 13.7
+     - 0
+     - 0
+     - 3,141 (67.2%), 24,389 logic cells and 240 spares
+     - 15 ps of hold kept in the routed repair; sign-off hold +11.7 ps at FF

@@ -10,13 +10,14 @@ in ASAP7 in three levels: the top `amo_slice`, four instances of the bank
 partition `amo_bank`, and the ordering partition `amo_order`, with 26 SRAM
 macros.
 
-![Top level routed (layout top 30): the four banks and the ordering partition as blocks, the issue buses drawn over the south banks, the request and response pins on the south edge and the scan ports over the partitions on the north edge](doc/images/amo_slice.png)
+![Top level routed (layout top 31): the four banks and the ordering partition as blocks, the issue buses drawn over the south banks, the request and response pins on the south edge and the scan ports over the partitions on the north edge](doc/images/amo_slice.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with the port and register
 interface in [doc/interface.rst](doc/interface.rst); the review findings and
 what covers them are in [doc/design_review.rst](doc/design_review.rst), the
 hand-off notes in [doc/integration.rst](doc/integration.rst), and the notes
-of release 1.1 in [doc/release-1.1.rst](doc/release-1.1.rst) (release 1.0:
+of release 1.2 in [doc/release-1.2.rst](doc/release-1.2.rst) (earlier:
+[doc/release-1.1.rst](doc/release-1.1.rst),
 [doc/release-1.0.rst](doc/release-1.0.rst)).
 
 ## Status
@@ -31,9 +32,9 @@ long side south.
 
 **The slice is signed off:** every level gives SIGNOFF PASS in its whole
 sign-off run and every own check passes. `make signoff SIGNOFF_RECORD=--record`
-in a fresh clone of `b5e1878`, with an empty build folder, rebuilt every level
-to GDS (layout top 30 with bank 12 and order 8) and ran the three levels'
-whole sign-off and the project's own checks in 46 minutes: the scan shift
+in a fresh clone of `bd82c71`, with an empty build folder, rebuilt every level
+to GDS (layout top 31 with bank 12 and order 8) and ran the three levels'
+whole sign-off and the project's own checks in 40 minutes: the scan shift
 through every chain at every level (25 at the top, 4 in each partition), the
 four-state reset simulation, the floorplan checks, the partitions' port
 budgets at all five places, the level figures, flat timing in both modes at
@@ -41,13 +42,14 @@ SS and FF, the summed IR drop and the power sources all pass.
 After it, `signoff run --release` gave SIGNOFF PASS at all three levels
 (the top with 30 checks, `record` among them, against the recorded run).
 The runs, with report excerpts, are in
-[runs/amo_slice_signoff_top30.rst](runs/amo_slice_signoff_top30.rst), the
-changes that led to top 30 in
-[runs/amo_slice_closure_top30.rst](runs/amo_slice_closure_top30.rst) (and to
-top 29 in [runs/amo_slice_closure_top29.rst](runs/amo_slice_closure_top29.rst)),
+[runs/amo_slice_signoff_top31.rst](runs/amo_slice_signoff_top31.rst), the
+changes that led to top 31 in
+[runs/amo_slice_closure_top31.rst](runs/amo_slice_closure_top31.rst) (and to
+top 30 and 29 in [runs/amo_slice_closure_top30.rst](runs/amo_slice_closure_top30.rst)
+and [runs/amo_slice_closure_top29.rst](runs/amo_slice_closure_top29.rst)),
 the layout runs in [runs/table.rst](runs/table.rst), and the recorded sign-off
 figures in [runs/signoff.csv](runs/signoff.csv). Every figure below comes
-from those runs on layout top 30 unless the row says otherwise.
+from those runs on layout top 31 unless the row says otherwise.
 
 | target (statement of work) | limit | measured | run |
 |---|---|---|---|
@@ -57,44 +59,95 @@ from those runs on layout top 30 unless the row says otherwise.
 | same-line stream | at least 1,000 per 1,000 cycles | 1,000 | same |
 | coverage, lines and branches | at least 90% | 100% and 100% at both partitions, 99.5% and 99.2% at the top | whole sign-off runs |
 | mutants caught, all and control | 26 of 30 and 14 of 20 | bank 96.7% and 90%, ordering partition 86.7% and 75%, top 96.7% and 95%; two survivors in the request unit shown unobservable | whole sign-off runs; [runs/mutants_request.rst](runs/mutants_request.rst) |
-| setup at SS, 1.25 ns, 5% OCV | slack at least 0 | bank +14.4 ps, ordering partition +52.5 ps, top +98.4 ps on the partitions' views; flat +40.6 ps | whole sign-off runs; `make flat-timing` |
-| hold at SS and FF | slack at least 0 | bank +9.0 ps, ordering partition +13.2 ps, top +5.8 ps; flat +12.4 ps at SS and +5.8 ps at FF | same |
+| setup at SS, 1.25 ns, 5% OCV | slack at least 0 | bank +14.4 ps, ordering partition +52.5 ps, top +93.0 ps on the partitions' views; flat +93.0 ps | whole sign-off runs; `make flat-timing` |
+| hold at SS and FF | slack at least 0 | bank +9.0 ps, ordering partition +13.2 ps, top +11.7 ps; flat +4.2 ps at SS and +5.9 ps at FF | same |
 | placed setup slack at every level (placement goal) | no worse than -62 ps | bank +34.7, ordering partition +79.0, top +86.2 ps | first placements; top 11 |
-| port registers against the mean clock arrival | within 62.5 ps | bank 30.2 ps, ordering partition 14.8 ps, top 14.0 ps | whole sign-off runs |
-| levels' mean clock arrival against the slice's | within 20 ps | every level within 11.3 ps of the slice's mean of 586.2 ps at SS (`u_order` -11.3 ps, the top's own registers +0.3 ps) | `make flat-timing` |
-| partition port budgets at all four bank places | kept at every place | every group at every place, the least margin 15.0 ps (`u_bank0`'s scan inputs) and 15.5 ps (`u_bank3`'s reset) | `make partition-budgets` |
-| clock slew at TT | at most 60 ps | bank 43.3 ps, ordering partition 44.4 ps, top 56.4 ps | whole sign-off runs |
-| signal slew | at most 320 ps | every pin within its limit at every level (the top's worst 287.9 ps at SS and 244.6 ps at TT) | whole sign-off runs |
-| static IR drop | at most 0.75% in a partition, 1.75% at the top, 2.5% summed | bank 0.21%, ordering partition 0.42%, top 0.77% (VDD) and 1.08% (VSS) fed at the chip's bumps; summed at most 1.11% (`u_bank1`, VSS) (estimates, typical-only SRAM views) | whole sign-off runs; `make ir-levels` |
-| SLVT share | at most 35% of cells | bank 3.2%, ordering partition 0.2%, top 24.1% | `make figures` |
+| port registers against the mean clock arrival | within 62.5 ps | bank 30.2 ps, ordering partition 14.8 ps, top 12.4 ps | whole sign-off runs |
+| levels' mean clock arrival against the slice's | within 20 ps | every level within 9.7 ps of the slice's mean of 548.8 ps at SS (the top's own registers +9.7 ps, `u_order` -5.8 ps) | `make flat-timing` |
+| partition port budgets at all four bank places | kept at every place | every group at every place, the least margin 73.6 ps (`u_bank3`'s scan inputs) | `make partition-budgets` |
+| clock slew at TT | at most 60 ps | bank 43.3 ps, ordering partition 44.4 ps, top 49.6 ps | whole sign-off runs |
+| signal slew | at most 320 ps | every pin within its limit at every level (the top's worst 300.4 ps at SS and 266.4 ps at TT, at `u_bank0/issue_data[71]`) | whole sign-off runs |
+| static IR drop | at most 0.75% in a partition, 1.75% at the top, 2.5% summed | bank 0.21%, ordering partition 0.42%, top 0.77% (VDD) and 0.91% (VSS) fed at the chip's bumps; summed at most 1.11% (`u_bank1`, VSS) (estimates, typical-only SRAM views) | whole sign-off runs; `make ir-levels` |
+| SLVT share | at most 35% of cells | bank 3.2%, ordering partition 0.2%, top 11.0% | `make figures` |
 | partition utilization (cells and macros over the core) | start at 54% | bank 57.2%, ordering partition 51.1% routed | `make figures` |
 | plain channels | at most 12 um | 11.52 um | floorplan |
 | outline | 2:1, long side south | 520.704 x 260.352 um, frozen | floorplan |
-| cells | about 113,000 placed | 83,211 synthesized; 144,424 placed (top 43,288, bank 21,617 four times, ordering partition 14,668; fill and taps left out) | [runs/synth_first.rst](runs/synth_first.rst); whole sign-off runs |
-| DRC and router violations | none | 0 and 0 at every level; the top's deck ran on 535 of its 1,431 windows of about 10 um in three draws | whole sign-off runs; `--only drc --seed 2` and `--seed 3` |
-| power, sustained workload at TT | (none) | 167.8 mW for the slice with its partitions, 140.5 mW of it in the partitions | top's whole sign-off run |
+| cells | about 113,000 placed | 83,211 synthesized; 125,765 placed (top 24,629 with 240 spare cells, bank 21,617 four times, ordering partition 14,668; fill and taps left out) | [runs/synth_first.rst](runs/synth_first.rst); whole sign-off runs |
+| DRC and router violations | none | 0 and 0 at every level; the top's deck ran on 510 of its 1,431 windows of about 10 um in three draws | whole sign-off runs; `--only drc --seed 4` and `--seed 5` |
+| power, sustained workload at TT | (none) | 160.1 mW for the slice with its partitions, 140.5 mW of it in the partitions | top's whole sign-off run |
 
 Open items and limits:
 
 * The DRC deck samples a fifth of each level's windows. On the top, the
-  whole run and two further seeds checked 535 of the 1,431 windows (37.4%),
-  all clean; the other 896 were not checked
-  ([runs/drc_windows_top30.txt](runs/drc_windows_top30.txt)). The
-  partitions were checked in their own runs' samples only.
-* The top's global route has little headroom: reading the partitions'
-  budgets from the clock tree on, or changes to the scan enable tree before
-  placement, made it fail (trials for top 29 and top 30), so the budgets are
-  read, and the tree's far leaves and branches mended, in the repair of the
-  routed top.
+  recorded run and two further seeds checked 510 of the 1,431
+  windows, all clean; on the partitions, the recorded runs and two further
+  seeds each checked 71 of the bank's 180 and 87 of the ordering
+  partition's 200 windows, all clean
+  ([runs/drc_windows_top31.txt](runs/drc_windows_top31.txt),
+  [runs/drc_windows_partitions.txt](runs/drc_windows_partitions.txt)).
+  The other windows were not checked.
+* The top's setup slack at SS is below release 1.1's (see the next
+  section): its worst path is the maximum delay from `hresetn`, which counts
+  from the `hclk` registers' mean clock arrival, and neither that tree nor
+  the path was changed.
 * The partitions' budgets were not tightened where the top leaves them large
   margins (the banks' record and sweep outputs, and most issue inputs); a
   tighter budget changes the partitions' layouts and sign-off
   ([doc/integration.rst](doc/integration.rst), section Partition budgets).
-* The layout flow's timing gives a long resistive net about a third of the
-  slew that sign-off gives at its far pins, so its own slew figures do not
-  show such misses (doc/integration.rst, section Known limits).
+* The issue bus keeps 4,399 timing repair buffers, about six a bit, where a
+  slew model of its layers asks for 673; its layers were not planned by net
+  group ([runs/amo_slice_closure_top31.rst](runs/amo_slice_closure_top31.rst)).
 * `WAITERS` is 64, the largest allowed value, and the bank synthesizes to
   15,401 cells against the planned 20,000 (doc/plan.rst, section Sizing).
+
+## The top's recovery (release 1.2)
+
+Release 1.1 signed the slice off, but its top placed 43,288 cells against
+12,120 synthesized and its stages undid one another. Release 1.2 rebuilt the
+top's layout flow where those cells came from: the repairs no longer buffer
+nets into the partitions against crosstalk, the flow's timing reads the
+scan enable tree's slew as sign-off does, the tree stage balances the
+partitions as the routed layout has them, hold is repaired once on the ends
+that miss, the budgets are read from placement on, and the south strip took
+5.952 um of height from the north band. The causes, the trials and what
+each decided are in
+[runs/amo_slice_closure_top31.rst](runs/amo_slice_closure_top31.rst); the
+net groups of both layouts, with the repeaters in place and those that a
+slew model of the kit's layers asks for, in
+[runs/amo_slice_net_groups_top30.rst](runs/amo_slice_net_groups_top30.rst)
+and [runs/amo_slice_net_groups_top31.rst](runs/amo_slice_net_groups_top31.rst).
+Each figure of layout top 31 below comes from the recorded `make signoff` of
+a fresh clone of `bd82c71` ([runs/amo_slice_signoff_top31.rst](runs/amo_slice_signoff_top31.rst))
+unless the row names another run.
+
+| figure | top 30 | target | top 31 | run |
+|---|---|---|---|---|
+| the top's placed cells, spares apart | 43,288 | at most 26,000 | 24,389 (and 240 spare cells) | whole sign-off run, `placement` |
+| the top's own power, TT, sustained workload | 27.3 mW | at most 24.5 mW | 19.6 mW (160.1 mW for the slice, 140.5 mW in the partitions) | whole sign-off run, `power` |
+| delay cells that the routed top's repair finds surplus | 5,103 of 7,502 | under 5% | none of 1,241 (22 tried and put back) | the repair stage's log |
+| global route with the budgets read from placement on | no overflow, little headroom | no overflow | no gcell edge short of tracks; 65 to 88 over their adjusted capacity, all with free tracks | the route stage's log |
+| levels' mean clock arrival, tree stage and routed layout | the routed balance put 12 delay cells ahead of four partitions' clock pins | within 20 ps from the tree on | within 4.2 ps of the slice's mean at both; the routed balance added none | the tree and repair stages' logs |
+| setup at SS, the top | +98.4 ps | no worse | +93.0 ps, **missed** (see below) | whole sign-off run |
+| hold at FF, the top | +5.8 ps | no worse | +11.7 ps | whole sign-off run |
+| clock slew at TT | 56.4 ps | no worse | 49.6 ps | whole sign-off run |
+| IR drop, top | 0.77% and 1.08% | no worse | 0.77% and 0.91% (summed with a partition 1.113% against 1.111%) | whole sign-off run |
+| budgets' least margin | 15.0 ps | no worse | 73.6 ps (`u_bank3`'s scan inputs) | `make partition-budgets` |
+| levels within the slice's mean (flat, SS) | 11.3 ps | no worse | 9.7 ps | `make flat-timing` |
+| flat timing, func SS setup and hold, FF hold | +40.6, +12.4, +5.8 ps | no worse | +93.0, +4.2 (**missed**) and +5.9 ps | `make flat-timing` |
+| wire | 987 mm, 305 mm on M4 | | 887 mm, 240 mm on M4 and 149 mm on M7 | whole sign-off run |
+| spare cells | none | within about 50 um of any top logic | 20 groups of 12, every logic cell within 42.7 um | `scripts/spare_cells.py` |
+
+Two figures came out below release 1.1's. The top's setup slack, +93.0 ps
+against +98.4 ps, is that of the one-cycle maximum delay from `hresetn` to
+the first stage of its synchronizer. Its input delay counts from the `hclk`
+registers' mean clock arrival, 120.3 ps at SS against 118.1 ps, and the
+three cells from the port take about 3 ps more; the flow changed neither on
+purpose, and no fix was tried. Flat hold at SS, +4.2 ps against +12.4 ps, is
+that of the ring's input ports into stage 1, whose input delays count in
+flat timing from the whole slice's mean arrival, which the top's own repair
+does not time. Keeping 15 ps of hold in the routed repair instead of 8 ps
+took the top's hold at FF from +2.8 to +11.7 ps and flat hold at SS from
++2.8 to +4.2 ps (trial c17); no further attempt was made.
 
 ## Using the repository
 
@@ -122,6 +175,9 @@ versions. Everything that names those four tools stands in `tools/`.
 | `make bump-sources` | the sign-off setup's power sources against the bump plan on the top's power stage |
 | `make check-floorplan-LEVEL`, `make pin-order-cases` and the other `*-cases` targets | the project's own checks, and their bad inputs on which each must fail |
 | `python3 scripts/drc_windows.py --width W --height H FOLDER...` | which windows of the die the sign-off runs' DRC checked (needs the KLayout module) |
+| `python3 scripts/spare_cells.py build/amo_slice/final.def` | the top's spare cell groups with their places, and the largest distance from a logic cell to one (at most 50 um) |
+| `python3 scripts/net_groups.py build/amo_slice/final.def OUT.rst --run NAME` | the routed top's net groups: wire by layer, repeaters by the step that added them, and those a slew model asks for |
+| `python3 scripts/cell_breakdown.py build/amo_slice/final.def` | a routed level's cells by the step that added them, spare cells apart |
 
 Each layout stage has a key with a hash of what it reads, and runs again only
 when that content changes (flow/pnr.mk).
