@@ -194,3 +194,4 @@ print-%:
 	@echo $($*)
 
 -include flow/pnr.mk
+include eco/rev2/rev2.mk

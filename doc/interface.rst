@@ -805,7 +805,7 @@ attempt (none of them is ever answered), the input buffer and every pending
 reissue.
 
 Cleared: all locks are free and all queues empty, every waiter entry is free,
-the core's copy of ``CTRL`` returns to 3 and the counters to 0.
+the core's copy of ``CTRL`` returns to 3 (1 in revision 2) and the counters to 0.
 
 Kept: the data of all 1,024 lines, including every write that was answered.
 An unanswered operation may or may not have taken effect, but those that did
@@ -832,7 +832,7 @@ During the sweep these accesses complete normally.
 
 While ``hresetn`` is low the AHB slave accepts no transfer and drives
 ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY and ``ahb_hrdata`` zero. ``CTRL``
-returns to 3 and both ends of each handshake return to their idle state. The
+returns to 3 (1 in revision 2) and both ends of each handshake return to their idle state. The
 core domain carries on. Requests, responses, parked attempts, the core's copy
 of ``CTRL`` and the counters are not touched. An AHB access cut off by the
 reset is abandoned. A ``CTRL`` or ``COUNT_CLEAR`` write whose request had
@@ -842,7 +842,92 @@ it did.
 A transfer whose address phase is in the first ``hclk`` cycle with
 ``hresetn`` high is accepted and completes normally. One that needs the
 handshake completes with OKAY after its wait states. Note that ``CTRL`` then
-reads 3 even where the core's copy differs.
+reads 3 (1 in revision 2) even where the core's copy differs.
+
+
+Register interface revision 2
+-----------------------------
+
+Revision 2 of the register interface changes the AHB-Lite slave alone. It is
+made as a metal-only ECO of release 1.2, wired from the top's spare cells, so
+that the released layout keeps every cell and its place. The banks, the
+ordering partition, the request port, the ring and the counters are those of
+revision 1. Everything above holds for revision 2 except what this section
+changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 18 18 38
+
+   * - Offset
+     - Name
+     - Revision 1
+     - Revision 2
+     - Change
+   * - 0x000
+     - ``ID``
+     - 32'h414D_4F01
+     - 32'h414D_4F02
+     - the low byte gives the revision
+   * - 0x004
+     - ``CTRL``
+     - reset 32'h0000_0003
+     - reset 32'h0000_0001
+     - ``count_enable`` is 0 after ``hresetn``
+   * - 0x008
+     - ``STATUS``
+     - bits [1:0]
+     - bits [2:0]
+     - [2] ``error_seen``, cleared by a read
+   * - 0x00C
+     - ``CTRL_CORE``
+     - reset 32'h0000_0003
+     - reset 32'h0000_0001
+     - ``count_enable`` is 0 after the core reset
+
+After power-up the counters therefore stay at 0 until software sets
+``CTRL[1]``. ``req_enable`` still resets to 1, so requests are taken as in
+revision 1.
+
+``STATUS[2]`` (``error_seen``) is a sticky flag in the ``hclk`` domain. It is
+set at the ``hclk`` edge at which the slave starts a two-cycle ERROR response,
+which is the edge after which ``ahb_hresp`` is high and ``ahb_hreadyout`` low.
+Every cause in the list of ERROR transfers sets it, the abort of a handshake
+whose core is in reset included. A read of ``STATUS`` returns the flag and
+clears it at the edge that takes the read's address phase. Such a read is any
+transfer taken with ``ahb_haddr`` 0x008 and ``ahb_hwrite`` low. Where that
+same edge starts an ERROR response, as it does for a read of ``STATUS`` whose
+``ahb_hsize`` is not a word, the flag is set and stays set. Only ``hresetn``
+clears the flag otherwise, and a core reset alone leaves it.
+
+The resets act on ``CTRL`` and its core copy as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Event
+     - ``CTRL``
+     - ``CTRL_CORE``
+     - Counters
+   * - power-up (both resets)
+     - 1
+     - 1
+     - 0, not counting
+   * - core reset alone
+     - kept
+     - 1
+     - 0, not counting
+   * - ``hresetn`` alone
+     - 1
+     - kept
+     - kept, counting goes on if ``CTRL_CORE[1]`` is 1
+
+After ``hresetn`` alone, ``CTRL`` thus reads 1 while the core's copy keeps
+``count_enable`` and the counters go on counting. Write ``CTRL`` again to
+bring the two back in step. After a core reset alone, ``CTRL`` keeps
+``count_enable`` while the core's copy has it at 0, so counting stops until
+``CTRL`` is written again.
 
 
 Scan shift

@@ -5,14 +5,15 @@ cd "$(dirname "$0")/.."
 
 tests="workload same_line interleave locks directed full core_reset ahb_reset registers ring"
 seed=${SEED:-1}
-out=build/bench
+files=${BENCH_FILES:-tb/amo_slice_tb.f}
+out=${BENCH_OUT:-build/bench}
 mkdir -p "$out"
 
 # Build
 echo "bench: building into $out"
 if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
     --timescale 1ns/1ps --top-module amo_slice_tb -Mdir "$out/obj" \
-    -f tb/amo_slice_tb.f -o amo_slice_tb > "$out/build.log" 2>&1; then
+    -f "$files" -o amo_slice_tb > "$out/build.log" 2>&1; then
   grep -m 20 '%Error' "$out/build.log"
   echo "bench: build failed, see $out/build.log"
   exit 1
