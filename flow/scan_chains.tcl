@@ -5,9 +5,33 @@ set stage [expr {[info exists ::env(CHAIN_STAGE)] ? $::env(CHAIN_STAGE) : "5_sca
 read_db [file join $build_dir $stage.odb]
 set block [ord::get_db_block]
 
+# Tell whether a net carries the scan enable, through buffers from its port
+proc is_scan_enable {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 # Find the next chain element behind a net, through buffers and inverters.
 # Functional loads of a flop's output are passed over, so exactly one scan
-# input, partition scan pin or scan output port must be reached.
+# input, partition scan pin or scan output port must be reached. A flop
+# without a scan input joins through an AO22 that the scan enable selects
+# into its D pin, as a spare flop does.
 proc chain_successors {net parity depth} {
   set found {}
   if {$depth > 64 || $net eq "NULL"} {
@@ -31,6 +55,16 @@ proc chain_successors {net parity depth} {
       }
     } elseif {$pin eq "SI"} {
       lappend found [list flop $inst $parity]
+    } elseif {[string match AO22* [$master getName]] && [regexp {^([AB])([12])$} $pin -> pair side]} {
+      set select [$inst findITerm $pair[expr {3 - $side}]]
+      if {![is_scan_enable [$select getNet]]} {
+        continue
+      }
+      foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D" && [$load getInst] ne $inst} {
+          lappend found [list flop [$load getInst] $parity]
+        }
+      }
     } elseif {[regexp {^(BUF|HB|INV|CKINV)} [$master getName]]} {
       set inverts [string match *INV* [$master getName]]
       lappend found {*}[chain_successors [[$inst findITerm Y] getNet] [expr {$parity ^ $inverts}] [incr depth]]
