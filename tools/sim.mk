@@ -23,7 +23,8 @@ sim-bench:
 # Every order of the two releases must pass, and every case in tests/cases must fail.
 XCHECK_ORDERS ?= together core_first hclk_first
 XCHECK_CASES  := $(wildcard tests/cases/xcheck_*.f)
-XCHECK_SIM     = poppy sim -f tests/reset_xcheck_tb.f --top reset_xcheck_tb --seed $(SIM_SEED)
+XCHECK_FILES  ?= tests/reset_xcheck_tb.f
+XCHECK_SIM     = poppy sim -f $(XCHECK_FILES) --top reset_xcheck_tb --seed $(SIM_SEED)
 
 .PHONY: reset-xcheck reset-xcheck-cases
 reset-xcheck:
