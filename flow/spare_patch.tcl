@@ -219,6 +219,14 @@ dict set fixed_pins @tie {}
 
 # Estimate the wire of a choice of spares. A new net counts its bounding
 # box, and an existing net the way from each new pin to its nearest pin.
+# Wire beyond a reach counts ten times over: at the slow corner a one-fold
+# drive over more than about 55 um of wire breaks the 320 ps slew limit.
+set long_reach [expr {40 * $dbu}]
+proc long_wire {length} {
+  global long_reach
+  return [expr {$length + 10 * max(0, $length - $long_reach)}]
+}
+
 proc patch_wire {choice} {
   global gates fixed_pins spare_location
   set nets {}
@@ -236,12 +244,15 @@ proc patch_wire {choice} {
       set all [concat $points $fixed]
       set xs [lmap point $all {lindex $point 0}]
       set ys [lmap point $all {lindex $point 1}]
-      set total [expr {$total + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      set total [expr {$total + [long_wire [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]}]
     } else {
       foreach point $points {
-        set nearest [tcl::mathfunc::min {*}[lmap other $fixed {distance $point $other}]]
-        set total [expr {$total + $nearest}]
+        set key "$net_name $point"
+        if {![info exists ::nearest_pin($key)]} {
+          set ::nearest_pin($key) [tcl::mathfunc::min {*}[lmap other $fixed {distance $point $other}]]
+        }
+        set total [expr {$total + [long_wire $::nearest_pin($key)]}]
       }
     }
   }
@@ -302,47 +313,54 @@ foreach line $lines {
 }
 set taken [dict values $choice]
 
-# Improve by moving a gate to another free spare of its kind, or swapping
-# two gates of one kind, while the estimated wire shrinks
+# Improve the choice by annealing: move a gate to another free spare of its
+# kind in the change's lane, or swap two gates of one kind. The seed is
+# fixed, so that the choice repeats.
+set lane [expr {30 * $dbu}]
+set candidates {}
+dict for {name gate} $gates {
+  set kind [lindex $gate 0]
+  dict set candidates $name [lmap inst [dict get $free $kind] {
+    expr {abs([lindex [dict get $spare_location $inst] 1] - [lindex $centre 1]) <= $lane ? $inst : [continue]}
+  }]
+}
+set movable [lmap name [dict keys $gates] {expr {[lsearch -exact $held_gates $name] < 0 ? $name : [continue]}}]
 set wire [patch_wire $choice]
-puts [format "spare_patch: %.1f um of wire on the nearest spares" [expr {double($wire) / $dbu}]]
-set reach [expr {160 * $dbu}]
-set improved 1
-while {$improved} {
-  set improved 0
-  dict for {name gate} $gates {
-    if {[lsearch -exact $held_gates $name] >= 0} {
-      continue
+puts [format "spare_patch: %.1f um of weighted wire on the nearest spares" [expr {double($wire) / $dbu}]]
+set best $choice
+set best_wire $wire
+expr {srand(7)}
+set temperature [expr {200.0 * $dbu}]
+for {set step 0} {$step < 20000} {incr step} {
+  set name [lindex $movable [expr {int(rand() * [llength $movable])}]]
+  set options [dict get $candidates $name]
+  set inst [lindex $options [expr {int(rand() * [llength $options])}]]
+  set trial [dict replace $choice $name $inst]
+  set blocked 0
+  dict for {other other_inst} $choice {
+    if {$other_inst eq $inst && $other ne $name} {
+      if {[lsearch -exact $held_gates $other] >= 0} {
+        set blocked 1
+      }
+      set trial [dict replace $trial $other [dict get $choice $name]]
     }
-    set kind [lindex $gate 0]
-    foreach inst [dict get $free $kind] {
-      if {[distance [dict get $spare_location $inst] $centre] > $reach} {
-        continue
-      }
-      set trial [dict replace $choice $name $inst]
-      set blocked 0
-      dict for {other other_inst} $choice {
-        if {$other_inst eq $inst && $other ne $name} {
-          if {[lsearch -exact $held_gates $other] >= 0} {
-            set blocked 1
-          }
-          set trial [dict replace $trial $other [dict get $choice $name]]
-        }
-      }
-      if {$blocked} {
-        continue
-      }
-      set trial_wire [patch_wire $trial]
-      if {$trial_wire < $wire} {
-        set choice $trial
-        set wire $trial_wire
-        set taken [dict values $choice]
-        set improved 1
+  }
+  if {!$blocked} {
+    set trial_wire [patch_wire $trial]
+    if {$trial_wire <= $wire || rand() < exp(double($wire - $trial_wire) / $temperature)} {
+      set choice $trial
+      set wire $trial_wire
+      if {$wire < $best_wire} {
+        set best $choice
+        set best_wire $wire
       }
     }
   }
+  set temperature [expr {$temperature * 0.9995}]
 }
-puts [format "spare_patch: %.1f um of wire after improvement" [expr {double($wire) / $dbu}]]
+set choice $best
+set wire $best_wire
+puts [format "spare_patch: %.1f um of weighted wire after improvement" [expr {double($wire) / $dbu}]]
 
 set used {}
 dict for {name gate} $gates {
@@ -398,7 +416,7 @@ foreach line $lines {
   if {[lindex $line 0] ne "chain"} {
     continue
   }
-  lassign $line - index flop_name
+  lassign $line - index flop_name chosen
   lassign [dict get $gates $flop_name] flop
   set chain {}
   set in_chain 0
@@ -415,14 +433,18 @@ foreach line $lines {
   if {[llength $chain] < 2} {
     error "spare_patch: chain $index has no registers in $::env(ECO_CHAINS)"
   }
-  set best ""
+  set best $chosen
   set best_distance 0
-  foreach name [lrange $chain 1 end] {
-    set gap [distance [location [find_inst $name]] [location $flop]]
-    if {$best eq "" || $gap < $best_distance} {
-      set best $name
-      set best_distance $gap
+  if {$best eq ""} {
+    foreach name [lrange $chain 1 end] {
+      set gap [distance [location [find_inst $name]] [location $flop]]
+      if {$best eq "" || $gap < $best_distance} {
+        set best $name
+        set best_distance $gap
+      }
     }
+  } elseif {[lsearch -exact [lrange $chain 1 end] $best] < 0} {
+    error "spare_patch: $best is not a register of chain $index after its first"
   }
   set later [find_iterm [find_inst $best] SI]
   set chain_net [$later getNet]

@@ -2,7 +2,8 @@
 #
 # gate KIND NAME PIN=NET ...   a spare of that kind, with its pins on these nets
 # move INSTANCE PIN NET        an existing pin moved onto another net
-# chain INDEX FLOP             the flop joins scan chain INDEX where @chain is its input
+# chain INDEX FLOP [NEXT]      the flop joins scan chain INDEX ahead of NEXT, or the nearest
+#                              register, where @chain is its input
 # name GATE REGISTER           the flop takes the RTL register's name
 # place GATE SPARE             the gate goes on that spare
 #
@@ -14,47 +15,72 @@
 #   net9603   core reset released, as the core copy of CTRL sees it
 #   _09376_   a word-sized access taken in the idle state, hresetn high
 #   _09331_   the address phase decodes to a local read
-#   _09333_   the address is STATUS
-#   _09377_   ID is loaded into the read data
-#   _09335_   the address is ID, into read data bit 0
+#   _09333_   the address is STATUS, from _17701_
+#   _09332_ _09348_  core busy and handshake busy, STATUS bits 0 and 1
+#   _09334_ _09356_  CTRL bits 0 and 1
+#   _09336_ _09357_  local read data of bits 0 and 1, from _17704_ and _17725_
 #   _14888_ _14889_  next state of the data phase, ERROR where both are high
-#   _09431_ _09721_ _09360_ _09363_  next states of CTRL[1], CTRL_CORE[1], read data 1 and 2
-
-# Give group 10's mux the read data gate, whose B pins share one net. The
-# router found no clean access to its B pins for two nets beside the held
-# wires there (two M2 line ends at x = 262 um).
-place read_data_2 spare_10_mux_0
+#   _09431_ _09721_ _09363_  next states of CTRL[1], CTRL_CORE[1] and read data 2
 
 # ID reads 32'h414D_4F02
-move _17704_ C @tie
-gate NOR2x1 read_data_1_or A=_09360_ B=_09377_ Y=rev2_read_data_1_n
-gate INVx1 read_data_1 A=rev2_read_data_1_n Y=rev2_read_data_1
-move u_ahb.ahb_hrdata\[1\]$_SDFFE_PP0P_ D rev2_read_data_1
+# Read data bits 0 and 1 swap their local data gates: bit 1's takes the AO221
+# whose third term is the ID decode, and bit 0's the AO32 without it.
+move _17704_ A1 _09348_
+move _17704_ B1 _09356_
+move _17725_ A2 _09332_
+move _17725_ A3 _09332_
+move _17725_ B1 _09334_
+move _17709_ A2 _09357_
+move _17727_ A2 _09336_
 
 # CTRL and CTRL_CORE reset to 1
+# CTRL_CORE's gates stand in group 10, 70 um east, with a buffer to drive
+# the result back.
 gate NAND2x1 ctrl_1_and A=net11360 B=_09431_ Y=rev2_ctrl_1_n
 gate INVx1 ctrl_1 A=rev2_ctrl_1_n Y=rev2_ctrl_1
 move u_ahb.ctrl\[1\]$_SDFFE_PP1P_ D rev2_ctrl_1
 gate NAND2x1 ctrl_core_1_and A=net9603 B=_09721_ Y=rev2_ctrl_core_1_n
-gate INVx1 ctrl_core_1 A=rev2_ctrl_core_1_n Y=rev2_ctrl_core_1
+gate INVx1 ctrl_core_1 A=rev2_ctrl_core_1_n Y=rev2_ctrl_core_1_near
+gate BUFx2 ctrl_core_1_drive A=rev2_ctrl_core_1_near Y=rev2_ctrl_core_1
 move u_ahb.ctrl_core\[1\]$_SDFFE_PP1P_ D rev2_ctrl_core_1
+place ctrl_core_1_drive spare_10_buf_1
 
 # STATUS read decode
-gate NAND2x1 local_read A=_09376_ B=_09331_ Y=rev2_local_read_n
-gate INVx1 status_select A=_09333_ Y=rev2_status_select_n
-gate NOR2x1 status_read A=rev2_local_read_n B=rev2_status_select_n Y=rev2_status_read
+# The STATUS select gate takes the local read load and address bit 3 in place
+# of its full address decode. Among the local registers (ID, CTRL, STATUS and
+# COUNT_CLEAR) only STATUS has bit 3 set, and read data bits 0 and 1 take the
+# select only on a local read, so they read as before while _09333_ becomes
+# the load of a STATUS read.
+move _17701_ A _09376_
+move _17701_ B _09331_
 
 # error_seen: set by an ERROR response, cleared by a STATUS read
-# An ERROR response starts exactly where the data phase's next state is ERROR.
-gate NOR2x1 error_kept A=rev2_error_seen_n B=rev2_status_read Y=rev2_error_kept
-gate AO22x1 error_next A1=_14888_ A2=_14889_ B1=rev2_error_kept B2=net11360 Y=rev2_error_next
+# An ERROR response starts exactly where the data phase's next state is
+# ERROR. The next state and the scan mux stand in group 8, 75 um west, with
+# a buffer at each end of the way. The next state's two gates there take the
+# data phase's two-fold next-state drivers directly.
+gate NOR2x1 error_kept A=rev2_error_seen_n B=_09333_ Y=rev2_error_kept
+gate NAND2x1 error_hold A=rev2_error_kept B=net11360 Y=rev2_error_hold_n
+gate BUFx2 error_hold_far A=rev2_error_hold_n Y=rev2_error_hold_far
+gate NAND2x1 error_set A=_14888_ B=_14889_ Y=rev2_error_set_n
+gate NAND2x1 error_next A=rev2_error_set_n B=rev2_error_hold_far Y=rev2_error_next
 gate INVx1 shift_n A=@scan_en Y=rev2_shift_n
-gate AO22x1 error_scan A1=@scan_en A2=@chain B1=rev2_shift_n B2=rev2_error_next Y=rev2_error_d
+gate AO22x1 error_scan A1=@scan_en A2=@chain B1=rev2_shift_n B2=rev2_error_next Y=rev2_error_mux
+gate BUFx2 error_scan_drive A=rev2_error_mux Y=rev2_error_d
 gate DFFHQNx1 error_seen CLK=@hclk D=rev2_error_d QN=rev2_error_seen_n
-chain 24 error_seen
+# Join the chain ahead of ahb_hreadyout, behind state[0], whose two-fold
+# output drives the way to the mux in group 8 within the slew limit.
+chain 24 error_seen u_ahb.ahb_hreadyout$_SDFFE_PP1P_
 name error_seen u_ahb.error_seen$_SDFFE_PP0P_
+place error_hold spare_9_nand2_0
+place error_hold_far spare_9_buf_1
+place error_set spare_8_nand2_0
+place error_next spare_8_nand2_1
+place error_scan spare_8_mux_0
+place error_scan_drive spare_8_buf_0
 
 # STATUS[2] reads error_seen
 gate INVx1 error_seen_read A=rev2_error_seen_n Y=rev2_error_seen
-gate AO22x1 read_data_2 A1=rev2_error_seen A2=rev2_status_read B1=_09363_ B2=_09363_ Y=rev2_read_data_2
+gate AO22x1 read_data_2 A1=rev2_error_seen A2=_09333_ B1=_09363_ B2=_09363_ Y=rev2_read_data_2
 move u_ahb.ahb_hrdata\[2\]$_SDFFE_PP0P_ D rev2_read_data_2
+place read_data_2 spare_9_mux_0
