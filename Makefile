@@ -133,6 +133,7 @@ $(addprefix signoff-bench-,$(LEVELS)): signoff-bench-%:
 # it wrote. The own checks that read only the layout run beside the top's
 # sign-off; those that read its results run after it. Every step runs,
 # and the target fails where any of them did.
+# The revision 2 ECO of the top follows, with the same checks of its layout.
 # SIGNOFF_RECORD=--record writes each run's figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 SIGNOFF_PARTITION_CORES ?= 7
@@ -146,6 +147,7 @@ SIGNOFF_OWN        := $(SIGNOFF_OWN_LAYOUT) $(SIGNOFF_OWN_RUNS)
 layout:
 	$(MAKE) $(addprefix views-,$(PARTITIONS)) $(foreach level,$(PARTITIONS),build/$(level)/images/routed.png)
 	$(MAKE) views-amo_slice build/amo_slice/images/routed.png
+	$(MAKE) layout-rev2
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out build/signoff/$* $(SIGNOFF_RECORD)
@@ -155,6 +157,8 @@ signoff: layout
 	$(MAKE) -k -j2 $(addprefix signoff-,$(PARTITIONS)) SIGNOFF_CORES=$(SIGNOFF_PARTITION_CORES) || status=1; \
 	$(MAKE) -k -j3 signoff-amo_slice $(SIGNOFF_OWN_LAYOUT) SIGNOFF_CORES=$(SIGNOFF_TOP_CORES) || status=1; \
 	$(MAKE) -k $(SIGNOFF_OWN_RUNS) || status=1; \
+	$(MAKE) -k -j3 signoff-amo_slice_rev2 $(REV2_OWN_LAYOUT) SIGNOFF_CORES=$(SIGNOFF_TOP_CORES) || status=1; \
+	$(MAKE) -k $(REV2_OWN_RUNS) || status=1; \
 	exit $$status
 
 # Protocol models

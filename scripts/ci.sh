@@ -46,6 +46,7 @@ step check-stage 4 "synth-amo_bank" "$make check-stage-amo_bank PNR_THREADS=4"
 step bench-amo_bank 3 "" "$make signoff-bench-amo_bank SIGNOFF_CORES=3"
 step bench-amo_order 3 "" "$make signoff-bench-amo_order SIGNOFF_CORES=3"
 step bench-amo_slice 5 "" "$make signoff-bench-amo_slice SIGNOFF_CORES=5"
+step bench-amo_slice_rev2 3 "" "$make signoff-bench-amo_slice_rev2 SIGNOFF_CORES=3"
 step synth-amo_order 4 "" "$make synth-amo_order"
 step synth-amo_slice 4 "" "$make synth-amo_slice"
 step early-amo_bank 4 "check-stage" \

@@ -101,4 +101,127 @@ $(REV2_BUILD)/images/routed.png: $(REV2_BUILD)/final.odb $(PNR_FLOW)/image.tcl
 	  $(OPENROAD) -exit $(PNR_FLOW)/image.tcl > $(REV2_BUILD)/logs/image_routed.log 2>&1
 
 .PHONY: layout-rev2
-layout-rev2: $(REV2_BUILD)/final.gds $(REV2_BUILD)/images/routed.png
+layout-rev2: synth-amo_slice_rev2 $(REV2_BUILD)/final.gds $(REV2_BUILD)/images/routed.png
+
+# Own checks of the ECO's layout
+# A folder of links stands for the build folder, with the ECO's layout as
+# the top, so that the checks of layout top 31 read it unchanged.
+REV2_LEVELS := $(PNR_BUILD)/rev2_levels
+REV2_FLAT   := $(REV2_LEVELS)/flat
+
+$(REV2_LEVELS)/links.done:
+	@mkdir -p $(REV2_LEVELS)/signoff $(REV2_FLAT) $(PNR_BUILD)/flat_rev2
+	@for level in $(PNR_PARTITIONS); do \
+	  ln -sfn ../$$level $(REV2_LEVELS)/$$level; \
+	  ln -sfn ../../signoff/$$level $(REV2_LEVELS)/signoff/$$level; \
+	  ln -sfn ../../flat/$$level $(REV2_FLAT)/$$level; \
+	done
+	@ln -sfn ../amo_slice_rev2 $(REV2_LEVELS)/amo_slice
+	@ln -sfn ../../signoff/amo_slice_rev2 $(REV2_LEVELS)/signoff/amo_slice
+	@ln -sfn ../../flat_rev2 $(REV2_FLAT)/amo_slice
+	@touch $@
+
+rev2_check_env = $(call pnr_env,amo_slice) BUILD_DIR=$(REV2_LEVELS)/amo_slice BLOCK_DIR=$(REV2_LEVELS)
+
+.PHONY: rev2-scan-shift rev2-scan-shift-cases rev2-flat-timing rev2-partition-budgets rev2-ir-levels \
+  rev2-reset-xcheck rev2-bump-sources rev2-own rev2-cases rev2-compare-cases
+
+# Scan shift through every chain of the ECO's netlist, chain 24 one register longer
+rev2-scan-shift: $(REV2_LEVELS)/links.done
+	@test -f $(REV2_BUILD)/final.odb || { echo "scan_shift: no ECO layout"; exit 1; }
+	@echo "pnr: amo_slice revision 2 scan_chains"
+	@$(rev2_env) CHAIN_STAGE=final $(PNR) $(PNR_FLOW)/scan_chains.tcl > $(REV2_BUILD)/logs/scan_chains.log 2>&1 \
+	  || { tail -20 $(REV2_BUILD)/logs/scan_chains.log; exit 1; }
+	@grep '^chain 24 ' $(REV2_BUILD)/logs/scan_chains.log
+	@$(SCAN_SHIFT) --build $(REV2_LEVELS) amo_slice
+
+# The shift must fail when it expects the base's chains
+rev2-scan-shift-cases: $(REV2_LEVELS)/links.done
+	@echo "scan_shift case: the ECO's netlist against layout top 31's chain report"
+	@if $(SCAN_SHIFT) --build $(REV2_LEVELS) --chains $(REV2_BASE)/reports/scan_chains.txt \
+	    --out $(REV2_BUILD)/scan_shift_base_chains amo_slice > $(REV2_BUILD)/logs/scan_shift_case.log 2>&1; then \
+	  echo "  the shift passed with the base's chains, see $(REV2_BUILD)/logs/scan_shift_case.log"; exit 1; \
+	fi
+	@grep -E 'FAIL|fail' $(REV2_BUILD)/logs/scan_shift_case.log | head -5
+
+# Flat timing of the slice with the ECO's top
+$(PNR_BUILD)/flat_rev2/final.spef: $(REV2_BUILD)/final.odb
+	@mkdir -p $(@D)
+	@echo "pnr: amo_slice revision 2 parasitics"
+	@$(rev2_env) SPEF=$@ EXTRACT_FAULT_OPTIONS="$(PNR_EXTRACT_FAULT_OPTIONS)" \
+	  $(PNR) $(PNR_FLOW)/flat_parasitics.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
+
+rev2-flat-timing: $(REV2_LEVELS)/links.done $(PNR_BUILD)/flat_rev2/final.spef \
+    $(foreach level,$(PNR_PARTITIONS),$(FLAT_DIR)/$(level)/final.spef)
+	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  log=$(PNR_BUILD)/flat_rev2/$${mode}_$$corner.log; \
+	  $(rev2_check_env) FLAT_DIR=$(REV2_FLAT) MODE=$$mode CORNER=$$corner \
+	    $(PNR) $(PNR_FLOW)/flat_timing.tcl > $$log 2>&1 || { tail -20 $$log; echo "flat_timing: no report, see $$log"; exit 1; }; \
+	  sed -n '/^flat_timing: $(FLAT_TOP) /,$$p' $$log; \
+	done; done; \
+	! grep -q '^FAIL\|_violating_endpoints  *[1-9]' $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(PNR_BUILD)/flat_rev2/$(mode)_$(corner).log))
+
+# Partition budgets at every placement, on the ECO's top
+rev2-partition-budgets: $(REV2_LEVELS)/links.done
+	@test -f $(REV2_BUILD)/final.odb || { echo "partition_budgets: no ECO layout"; exit 1; }
+	@$(rev2_check_env) $(PNR) scripts/partition_budgets.tcl > $(REV2_BUILD)/logs/partition_budgets.log 2>&1; \
+	  status=$$?; grep -E '^partition_budgets: |^  [a-z]' $(REV2_BUILD)/logs/partition_budgets.log; exit $$status
+
+# Drop of the ECO's top at each partition, added to the partition's own
+rev2-ir-levels:
+	@$(PYTHON_EXE) scripts/ir_levels.py --signoff $(PNR_BUILD)/signoff --top amo_slice_rev2 \
+	  --limits signoff/amo_slice_rev2.limits.toml
+
+# Four-state reset check of revision 2's control outputs
+$(REV2_DIR)/reset_xcheck_tb.f: tests/reset_xcheck_tb.f $(REV2_DIR)/sources.done
+	@sed -e 's#^rtl/#$(REV2_DIR)/rtl/#' -e 's#^tb/#$(REV2_DIR)/tb/#' $< > $@
+
+rev2-reset-xcheck: $(REV2_DIR)/reset_xcheck_tb.f
+	@$(MAKE) --no-print-directory reset-xcheck XCHECK_FILES=$(REV2_DIR)/reset_xcheck_tb.f SIM_DIR=$(REV2_DIR)/sim
+
+# Bump sources of the ECO's configuration, from the base's power stage
+rev2-bump-sources:
+	@$(MAKE) --no-print-directory bump-sources BUMP_TOML=signoff/amo_slice_rev2.toml BUMP_DIR=$(REV2_BUILD)/bump_sources
+
+# Own checks of the ECO's layout, and the cases that they must fail
+REV2_OWN_LAYOUT := rev2-scan-shift rev2-reset-xcheck rev2-bump-sources rev2-compare
+REV2_OWN_RUNS   := rev2-flat-timing rev2-partition-budgets rev2-ir-levels
+rev2-own: $(REV2_OWN_LAYOUT) $(REV2_OWN_RUNS)
+rev2-cases: rev2-scan-shift-cases rev2-compare-cases
+
+# Sign-off of the ECO
+# CI runs its lock, design and testbench checks once make has patched the copy.
+.PHONY: signoff-amo_slice_rev2 signoff-bench-amo_slice_rev2
+signoff-amo_slice_rev2: rev2-sources synth-amo_slice_rev2
+	signoff run signoff/amo_slice_rev2.toml -j $(SIGNOFF_CORES) --out build/signoff/amo_slice_rev2 $(SIGNOFF_RECORD)
+
+signoff-bench-amo_slice_rev2: rev2-sources
+	signoff run signoff/amo_slice_rev2.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/amo_slice_rev2.ci
+
+# The compare of the ECO's layout with the base must fail on each case, a
+# change that the patch does not make
+ECO_COMPARE_CASES := $(wildcard tests/cases/eco_compare_*.sed)
+ECO_COMPARE_LEFS   = $(addprefix --lef ,$(PNR_LEFS_amo_slice))
+
+rev2-compare-cases:
+	@test -f $(REV2_BUILD)/final.def || { echo "eco_def: no ECO layout"; exit 1; }
+	@for case in $(ECO_COMPARE_CASES); do \
+	  name=$$(basename $$case .sed); changed=$(REV2_BUILD)/cases/$$name.def; mkdir -p $(REV2_BUILD)/cases; \
+	  sed -f $$case $(REV2_BUILD)/final.def > $$changed || exit 1; \
+	  cmp -s $$changed $(REV2_BUILD)/final.def && { echo "eco_def case $$case changes nothing"; exit 1; }; \
+	  echo "eco_def case $$case"; \
+	  if $(PYTHON_EXE) scripts/eco_def.py compare $(REV2_BASE)/final.def $$changed \
+	      --nets $(REV2_BUILD)/spare_patch_nets.txt $(ECO_COMPARE_LEFS) > $(REV2_BUILD)/cases/$$name.log 2>&1; then \
+	    echo "  the compare passed a bad input, see $(REV2_BUILD)/cases/$$name.log"; exit 1; \
+	  fi; \
+	  grep 'FAIL' $(REV2_BUILD)/cases/$$name.log | sed 's/^/  /'; \
+	done
+
+# Hold the ECO's final layout to the base: M6 to M9 and their vias, every
+# cell, and the wiring of every net that the patch does not touch
+.PHONY: rev2-compare
+rev2-compare:
+	@test -f $(REV2_BUILD)/final.def || { echo "eco_def: no ECO layout"; exit 1; }
+	@$(PYTHON_EXE) scripts/eco_def.py compare $(REV2_BASE)/final.def $(REV2_BUILD)/final.def \
+	  --nets $(REV2_BUILD)/spare_patch_nets.txt $(ECO_COMPARE_LEFS) > $(REV2_BUILD)/logs/compare.log 2>&1; \
+	  status=$$?; grep -E '^eco_def: (M[0-9]|V[0-9]|cells|[0-9]+ nets|PASS|FAIL)' $(REV2_BUILD)/logs/compare.log; exit $$status
