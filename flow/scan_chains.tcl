@@ -27,11 +27,34 @@ proc is_scan_enable {net} {
   return 0
 }
 
+# Find the flops whose D pin a scan mux's output reaches, through buffers
+# and inverters
+proc mux_flops {net parity depth} {
+  set found {}
+  if {$depth > 8 || $net eq "NULL"} {
+    return $found
+  }
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$load getMTerm] getName] eq "D"} {
+      lappend found [list flop $inst $parity]
+    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      set inverts [string match INV* $master]
+      lappend found {*}[mux_flops [[$inst findITerm Y] getNet] [expr {$parity ^ $inverts}] [expr {$depth + 1}]]
+    }
+  }
+  return $found
+}
+
 # Find the next chain element behind a net, through buffers and inverters.
 # Functional loads of a flop's output are passed over, so exactly one scan
 # input, partition scan pin or scan output port must be reached. A flop
-# without a scan input joins through an AO22 that the scan enable selects
-# into its D pin, as a spare flop does.
+# without a scan input joins through an AO22 that the scan enable selects,
+# and buffers after it, into its D pin, as a spare flop does.
 proc chain_successors {net parity depth} {
   set found {}
   if {$depth > 64 || $net eq "NULL"} {
@@ -60,11 +83,7 @@ proc chain_successors {net parity depth} {
       if {![is_scan_enable [$select getNet]]} {
         continue
       }
-      foreach load [[[$inst findITerm Y] getNet] getITerms] {
-        if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D" && [$load getInst] ne $inst} {
-          lappend found [list flop [$load getInst] $parity]
-        }
-      }
+      lappend found {*}[mux_flops [[$inst findITerm Y] getNet] $parity 0]
     } elseif {[regexp {^(BUF|HB|INV|CKINV)} [$master getName]]} {
       set inverts [string match *INV* [$master getName]]
       lappend found {*}[chain_successors [[$inst findITerm Y] getNet] [expr {$parity ^ $inverts}] [incr depth]]

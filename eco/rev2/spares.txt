@@ -36,6 +36,9 @@ move _17727_ A2 _09336_
 # CTRL and CTRL_CORE reset to 1
 # CTRL_CORE's gates stand in group 10, 70 um east, with a buffer to drive
 # the result back.
+# CTRL[1]'s next-state gate loses its reset term, which the new AND makes
+# redundant, so that the hresetn path into the reset synchronizer loses a load.
+move _17799_ C @tie
 gate NAND2x1 ctrl_1_and A=net11360 B=_09431_ Y=rev2_ctrl_1_n
 gate INVx1 ctrl_1 A=rev2_ctrl_1_n Y=rev2_ctrl_1
 move u_ahb.ctrl\[1\]$_SDFFE_PP1P_ D rev2_ctrl_1
