@@ -5,7 +5,8 @@ The slice plan was reviewed against the statement of work before any design
 work. A second review of the revised plan found five more cases (DR-15 to
 DR-19). A split of the issue multiplexer proposed after the RTL freeze was
 reviewed the same way, against the statement of work and the changed plan
-alone (DR-22 to DR-26). Each finding below has a failing case worked through the plan, and the plan was
+alone (DR-22 to DR-26), and so was the plan of register interface revision 2
+as a metal-only ECO of release 1.2 (DR-27 to DR-31). Each finding below has a failing case worked through the plan, and the plan was
 changed for every one that needed it. The covering column names the
 testbench runs (``scripts/run_bench.sh``), protocol models (``model/``) and
 flow runs (``runs/``) that show the fix. The result column gives what has run
@@ -298,3 +299,56 @@ and its outcome, and "planned" stands where nothing has run yet.
        (250 to 312 um) apart.
      - none needed
      - Corrected.
+   * - DR-27
+     - The ECO routes its changed nets with the router's incremental flow on
+       the routed database. The router then reroutes whole nets and moves
+       neighbours and clock trunks, so wires on M6 and M7 change and the
+       change no longer costs masks up to M5 alone.
+     - serious
+     - The patch's nets are routed in a scratch design in which every other
+       net is held as special wiring and M6 and M7 are closed around the
+       change; a net that gains or loses a pin keeps its wiring and gets a
+       branch; the routed wiring is spliced back.
+     - ``[frozen]`` of the revision 2 sign-off with M6 to M9 and V5 to V8
+       under ``layers``; ``make rev2-compare`` and its three cases
+     - M6 to M9 and V5 to V8 unchanged, the 41 touched nets alone rewired;
+       the compare fails on each case (runs, revision 2 ECO).
+   * - DR-28
+     - A counter test written for revision 2 expects the counters to stop
+       after ``hresetn`` alone, since ``CTRL`` then reads 1. Only the hclk
+       copy is reset; the core's copy and the counters go on.
+     - moderate
+     - The interface states it (section Register interface revision 2), and
+       the bench checks it.
+     - testbench run ``ahb_reset`` of revision 2
+     - Passes: ``CTRL`` reads 1, ``CTRL_CORE`` 3, and 300 more requests are
+       counted.
+   * - DR-29
+     - The chain tracer follows scan inputs only, so it stops at the spare
+       flip-flop, which joins chain 24 through an AO22 into its D pin, and the
+       scan shift runs the base's chain.
+     - serious
+     - The tracer follows an AO22 whose other input of the pair is on the
+       scan enable, through buffers, into a D pin.
+     - ``make rev2-scan-shift`` and ``make rev2-scan-shift-cases``
+     - Chain 24 traced with 64 registers and every chain shifts; the shift
+       fails against the base's chain report.
+   * - DR-30
+     - The lock check runs inside the patched copy, whose ``tb/`` differs
+       from the locked bench, so it fails or, with the copy's files locked,
+       checks nothing.
+     - moderate
+     - Every sign-off run starts from the project's root, where ``tb/`` stays
+       the locked bench, and the revision 2 configuration names the patched
+       files in ``build/rev2``.
+     - CI step ``bench-amo_slice_rev2`` and the whole revision 2 sign-off
+     - ``lock``, ``design`` and ``bench`` pass.
+   * - DR-31
+     - ``record`` compares a configuration only with its own row, so the
+       first recorded run of the ECO is judged against nothing and any drift
+       from layout top 31 passes.
+     - moderate
+     - The revision 2 configuration states goals within 2% of layout top 31's
+       recorded figures (2% of the period for a slack) and exact cell counts.
+     - ``goals`` of the revision 2 sign-off
+     - Passes (runs, revision 2 ECO).

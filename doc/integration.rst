@@ -261,6 +261,44 @@ a clock leaf beside it, since no clock net reaches it.
      - 480.4
      - 141.1
 
+Register interface revision 2 (``eco/rev2``, layout ``amo_slice_rev2``) puts
+16 of the 240 spares to use, all in the north band's groups 8 to 10 beside
+the AHB slave, and leaves the other 17 groups whole. The table lists them by
+group and kind, as the ECO's patch stage reports them
+(``build/amo_slice_rev2/reports/spare_patch.txt``). The spare flip-flop
+``spare_9_dff_0`` carries the RTL name ``u_ahb.error_seen$_SDFFE_PP0P_`` on
+the ECO's layout.
+
+.. list-table:: Spares used by revision 2 and spares left
+   :header-rows: 1
+   :widths: 10 48 42
+
+   * - Group
+     - Used (kind: role)
+     - Left
+   * - 8
+     - NAND2x1 ×2: next state of ``error_seen``; INVx1: inverted scan
+       enable; AO22x1: scan mux of ``error_seen``; BUFx2: drive of the mux
+       output back to the flip-flop
+     - DFFHQNx1 ×2, NOR2x1 ×2, INVx1, BUFx2
+   * - 9
+     - DFFHQNx1: ``error_seen``; AO22x1: ``STATUS[2]`` read data;
+       NAND2x1 ×2: ``CTRL[1]`` reset, hold of ``error_seen``; NOR2x1: clear
+       of ``error_seen``; INVx1 ×2: ``CTRL[1]``, ``error_seen`` read; BUFx2:
+       drive of the hold term to group 8
+     - DFFHQNx1, NOR2x1, BUFx2
+   * - 10
+     - NAND2x1 and INVx1: ``CTRL_CORE[1]`` reset; BUFx2: drive of the result
+       back
+     - DFFHQNx1 ×2, NAND2x1, NOR2x1 ×2, INVx1, AO22x1, BUFx2
+   * - 0 to 7, 11 to 19
+     - none
+     - all 12 cells of each group
+
+Group 10's AO22x1 is left because the router found no clean access to its
+B pins for two different nets beside the held wires there; it still serves
+a gate whose B pins share one net.
+
 
 Partition budgets
 -----------------

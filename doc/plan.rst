@@ -1095,6 +1095,31 @@ straps and M8 mesh moved with them (Area, power and routing room of the top,
 in the run folder).
 
 
+Register interface revision 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 2 of the register interface changes the AHB-Lite slave alone: the ID
+reads 32'h414D_4F02, ``CTRL`` and its core copy reset to 1 so that the
+counters count only once software enables them, and ``STATUS[2]`` holds a
+sticky flag of every ERROR response (Biyar-AMO slice interface, section Register
+interface revision 2). It is made as a metal-only ECO of release 1.2, because
+the released top is signed off and its partitions' GDS is final: every cell
+of layout top 31, its place and the fill stay as they are, the change is
+wired from the top's spare cells on M1 to M5, and M6 to M9 with their vias
+keep the base's masks. The frozen RTL and testbench of revision 1 stay in
+``rtl/`` and ``tb/``, so that make still rebuilds layout top 31. Revision 2
+lives as patches in ``eco/rev2``, which make applies to a copy, and has its
+own sign-off configuration, ``signoff/amo_slice_rev2.toml``.
+
+The patch takes the slave's existing nets where they carry what it needs:
+the data phase's next state gives the start of an ERROR response (the edge
+after which the state is ERROR), the local read decode gives the STATUS read,
+and two rewired gates give the new ID bits without a cell. The flag's
+register is a spare ``DFFHQNx1`` that joins the ``hclk`` chain [24] through a
+spare ``AO22x1`` as its scan mux, so that chain 24 holds 64 registers in
+revision 2.
+
+
 Verification
 ------------
 
