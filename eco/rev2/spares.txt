@@ -87,3 +87,12 @@ gate INVx1 error_seen_read A=rev2_error_seen_n Y=rev2_error_seen
 gate AO22x1 read_data_2 A1=rev2_error_seen A2=_09333_ B1=_09363_ B2=_09363_ Y=rev2_read_data_2
 move u_ahb.ahb_hrdata\[2\]$_SDFFE_PP0P_ D rev2_read_data_2
 place read_data_2 spare_9_mux_0
+
+# Hold of the ring's input 3
+# The new wire of CTRL_CORE[1]'s next state runs beside a core_clk trunk of
+# the north band and adds 0.2 fF to it, so that the clock of u_ring.stage1[3],
+# the slice's least hold in flat timing, comes 0.6 ps later. Group 9's last
+# buffer lengthens the data path into that register.
+gate BUFx2 ring_3_delay A=net1045 Y=rev2_ring_3
+move u_ring.stage1\[3\]$_DFF_P_ D rev2_ring_3
+place ring_3_delay spare_9_buf_0
