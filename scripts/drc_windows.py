@@ -8,12 +8,17 @@ many windows were checked, with a map of the die (north up): '.' for a
 window no run checked, or the number of the first run that checked it.
 It fails on a run folder without clips, a clip with no layer cut to one
 window or that lies off the die's grid, and a die without a window.
+
+With --def and --nets it also lists the windows that the wires of the named
+nets cross in that DEF, and which of them no run checked. It fails on a
+named net that the DEF lacks or that has no wiring there.
 """
 
 import argparse
 import glob
 import math
 import os
+import re
 import sys
 
 import klayout.db as kdb
@@ -55,10 +60,111 @@ def window_of(path, columns, rows, width, height):
     return column, row
 
 
+def read_net_names(path):
+    """Net names of a touched net list: one net a line, after its kind."""
+    names = []
+    for line in open(path):
+        words = line.split("#")[0].split()
+        if words:
+            names.append(words[-1])
+    if not names:
+        fail(f"{path} names no net")
+    return names
+
+
+def net_segments(def_path, names):
+    """Wire segments, in um, of each named net of a DEF."""
+    wanted = set(names)
+    found = {}
+    scale = None
+    in_nets = False
+    record = []
+    with open(def_path) as handle:
+        for line in handle:
+            if not in_nets:
+                words = line.split()
+                if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                    scale = float(words[3])
+                elif words[:1] == ["NETS"]:
+                    in_nets = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            record.append(line)
+            if not line.rstrip().endswith(";"):
+                continue
+            text = "".join(record)
+            record = []
+            name = text.split(None, 2)[1]
+            if name in wanted:
+                found[name] = wiring_segments(text, scale)
+    if scale is None:
+        fail(f"{def_path} has no distance units")
+    missing = [name for name in names if name not in found]
+    if missing:
+        fail(f"{len(missing)} nets are not in {def_path}, first {missing[0]}")
+    empty = [name for name in names if not found[name]]
+    if empty:
+        fail(f"{len(empty)} nets have no wiring in {def_path}, first {empty[0]}")
+    return found
+
+
+def wiring_segments(text, scale):
+    """Segments of one net record's routing statements, a via as a point."""
+    match = re.search(r"\+\s+(ROUTED|FIXED|COVER|NOSHIELD)\b", text)
+    if not match:
+        return []
+    words = text[match.start():].replace("(", " ( ").replace(")", " ) ").split()
+    segments = []
+    last = None
+    at = 0
+    while at < len(words):
+        word = words[at]
+        if word in ("ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW"):
+            last = None
+            at += 2
+        elif word == "RECT":
+            at = words.index(")", at) + 1
+        elif word in ("MASK", "STYLE", "TAPERRULE", "SHAPE", "USE", "SOURCE", "WEIGHT"):
+            at += 2
+        elif word == "VIRTUAL":
+            last = None
+            at = words.index(")", at) + 1
+        elif word == "(":
+            end = words.index(")", at)
+            values = words[at + 1:end]
+            if len(values) < 2 or last is None and "*" in values[:2]:
+                fail(f"unread point {' '.join(words[at:end + 1])}")
+            x = last[0] if values[0] == "*" else float(values[0]) / scale
+            y = last[1] if values[1] == "*" else float(values[1]) / scale
+            segments.append((last or (x, y), (x, y)))
+            last = (x, y)
+            at = end + 1
+        else:
+            at += 1
+    return segments
+
+
+def segment_windows(segments, width, height, columns, rows):
+    """Windows that any segment's box touches."""
+    windows = set()
+    for (ax, ay), (bx, by) in segments:
+        first_column = max(0, int(math.floor(min(ax, bx) / width)))
+        last_column = min(columns - 1, int(math.floor(max(ax, bx) / width)))
+        first_row = max(0, int(math.floor(min(ay, by) / height)))
+        last_row = min(rows - 1, int(math.floor(max(ay, by) / height)))
+        for column in range(first_column, last_column + 1):
+            for row in range(first_row, last_row + 1):
+                windows.add((column, row))
+    return windows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--width", type=float, required=True, help="die width in um")
     parser.add_argument("--height", type=float, required=True, help="die height in um")
+    parser.add_argument("--def", dest="def_path", help="DEF whose nets' windows are listed")
+    parser.add_argument("--nets", help="file of touched nets, the last word of each line")
     parser.add_argument("runs", nargs="+", help="drc folders of sign-off runs")
     arguments = parser.parse_args()
 
@@ -84,6 +190,23 @@ def main():
     for row in reversed(range(rows)):
         line = "".join(str(covered[(column, row)]) if (column, row) in covered else "." for column in range(columns))
         print(f"  {line}")
+
+    if bool(arguments.def_path) != bool(arguments.nets):
+        fail("--def and --nets go together")
+    if arguments.def_path:
+        names = read_net_names(arguments.nets)
+        segments = net_segments(arguments.def_path, names)
+        width = arguments.width / columns
+        height = arguments.height / rows
+        crossed = set()
+        for name in names:
+            crossed |= segment_windows(segments[name], width, height, columns, rows)
+        unchecked = sorted(place for place in crossed if place not in covered)
+        print(f"drc_windows: {len(names)} nets cross {len(crossed)} windows, "
+              f"{len(crossed) - len(unchecked)} checked, {len(unchecked)} not checked")
+        for column, row in unchecked:
+            print(f"  not checked: window ({column}, {row}), x {column * width:.1f} to {(column + 1) * width:.1f} um, "
+                  f"y {row * height:.1f} to {(row + 1) * height:.1f} um")
     return 0
 
 

@@ -129,6 +129,7 @@ rev2_check_env = $(call pnr_env,amo_slice) BUILD_DIR=$(REV2_LEVELS)/amo_slice BL
 # Scan shift through every chain of the ECO's netlist, chain 24 one register longer
 rev2-scan-shift: $(REV2_LEVELS)/links.done
 	@test -f $(REV2_BUILD)/final.odb || { echo "scan_shift: no ECO layout"; exit 1; }
+	$(call chain_report,$(PNR_PARTITIONS))
 	@echo "pnr: amo_slice revision 2 scan_chains"
 	@$(rev2_env) CHAIN_STAGE=final $(PNR) $(PNR_FLOW)/scan_chains.tcl > $(REV2_BUILD)/logs/scan_chains.log 2>&1 \
 	  || { tail -20 $(REV2_BUILD)/logs/scan_chains.log; exit 1; }
@@ -225,3 +226,37 @@ rev2-compare:
 	@$(PYTHON_EXE) scripts/eco_def.py compare $(REV2_BASE)/final.def $(REV2_BUILD)/final.def \
 	  --nets $(REV2_BUILD)/spare_patch_nets.txt $(ECO_COMPARE_LEFS) > $(REV2_BUILD)/logs/compare.log 2>&1; \
 	  status=$$?; grep -E '^eco_def: (M[0-9]|V[0-9]|cells|[0-9]+ nets|PASS|FAIL)' $(REV2_BUILD)/logs/compare.log; exit $$status
+
+# DRC windows that the patch's nets cross
+# Each draw of the deck with another seed runs in a folder of its own. The
+# list names every window that a touched net crosses and no run checked.
+REV2_DIE       := --width 520.704 --height 260.352
+REV2_DRC_SEEDS ?= 2 3 4 5
+REV2_DRC_CORES ?= 3
+REV2_DRC_RUNS   = $(wildcard build/signoff/amo_slice_rev2/drc) \
+  $(foreach seed,$(REV2_DRC_SEEDS),$(wildcard build/signoff/amo_slice_rev2.drc$(seed)/drc))
+DRC_WINDOWS_CASES := $(wildcard tests/cases/drc_windows_*.sed)
+
+.PHONY: rev2-drc-windows rev2-drc-windows-cases $(addprefix rev2-drc-seed-,$(REV2_DRC_SEEDS))
+$(addprefix rev2-drc-seed-,$(REV2_DRC_SEEDS)): rev2-drc-seed-%: rev2-sources
+	signoff run signoff/amo_slice_rev2.toml --only drc --seed $* -j $(REV2_DRC_CORES) --out build/signoff/amo_slice_rev2.drc$*
+
+rev2-drc-windows:
+	@test -n "$(REV2_DRC_RUNS)" || { echo "drc_windows: FAIL no DRC run of the ECO"; exit 1; }
+	@$(PYTHON_EXE) scripts/drc_windows.py $(REV2_DIE) --def $(REV2_BUILD)/final.def \
+	  --nets $(REV2_BUILD)/spare_patch_nets.txt $(REV2_DRC_RUNS)
+
+# The list must fail on a touched net that the layout lacks
+rev2-drc-windows-cases:
+	@test -n "$(REV2_DRC_RUNS)" || { echo "drc_windows: FAIL no DRC run of the ECO"; exit 1; }
+	@for case in $(DRC_WINDOWS_CASES); do \
+	  name=$$(basename $$case .sed); nets=$(REV2_BUILD)/cases/$$name.txt; mkdir -p $(REV2_BUILD)/cases; \
+	  sed -f $$case $(REV2_BUILD)/spare_patch_nets.txt > $$nets || exit 1; \
+	  cmp -s $$nets $(REV2_BUILD)/spare_patch_nets.txt && { echo "drc_windows case $$case changes nothing"; exit 1; }; \
+	  echo "drc_windows case $$case"; \
+	  if $(PYTHON_EXE) scripts/drc_windows.py $(REV2_DIE) --def $(REV2_BUILD)/final.def --nets $$nets \
+	      $(REV2_DRC_RUNS) > $(REV2_BUILD)/cases/$$name.log 2>&1; then \
+	    echo "  the list passed a bad input, see $(REV2_BUILD)/cases/$$name.log"; exit 1; \
+	  fi; \
+	  grep 'FAIL' $(REV2_BUILD)/cases/$$name.log | sed 's/^/  /'; \
+	done
