@@ -311,7 +311,7 @@ and its outcome, and "planned" stands where nothing has run yet.
        branch; the routed wiring is spliced back.
      - ``[frozen]`` of the revision 2 sign-off with M6 to M9 and V5 to V8
        under ``layers``; ``make rev2-compare`` and its three cases
-     - M6 to M9 and V5 to V8 unchanged, the 41 touched nets alone rewired;
+     - M6 to M9 and V5 to V8 unchanged, the 43 touched nets alone rewired;
        the compare fails on each case (runs, revision 2 ECO).
    * - DR-28
      - A counter test written for revision 2 expects the counters to stop

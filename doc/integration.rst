@@ -262,7 +262,7 @@ a clock leaf beside it, since no clock net reaches it.
      - 141.1
 
 Register interface revision 2 (``eco/rev2``, layout ``amo_slice_rev2``) puts
-16 of the 240 spares to use, all in the north band's groups 8 to 10 beside
+17 of the 240 spares to use, all in the north band's groups 8 to 10 beside
 the AHB slave, and leaves the other 17 groups whole. The table lists them by
 group and kind, as the ECO's patch stage reports them
 (``build/amo_slice_rev2/reports/spare_patch.txt``). The spare flip-flop
@@ -284,9 +284,10 @@ the ECO's layout.
    * - 9
      - DFFHQNx1: ``error_seen``; AO22x1: ``STATUS[2]`` read data;
        NAND2x1 ×2: ``CTRL[1]`` reset, hold of ``error_seen``; NOR2x1: clear
-       of ``error_seen``; INVx1 ×2: ``CTRL[1]``, ``error_seen`` read; BUFx2:
-       drive of the hold term to group 8
-     - DFFHQNx1, NOR2x1, BUFx2
+       of ``error_seen``; INVx1 ×2: ``CTRL[1]``, ``error_seen`` read; BUFx2
+       ×2: drive of the hold term to group 8, hold delay of ``ring_in[3]``
+       into ``u_ring.stage1[3]``
+     - DFFHQNx1, NOR2x1
    * - 10
      - NAND2x1 and INVx1: ``CTRL_CORE[1]`` reset; BUFx2: drive of the result
        back

@@ -1118,6 +1118,8 @@ and two rewired gates give the new ID bits without a cell. The flag's
 register is a spare ``DFFHQNx1`` that joins the ``hclk`` chain [24] through a
 spare ``AO22x1`` as its scan mux, so that chain 24 holds 64 registers in
 revision 2.
+One more spare buffer delays the ring's input 3 into its first stage,
+whose hold the coupling of a new wire to a clock trunk had reduced.
 
 
 Verification
