@@ -260,3 +260,15 @@ rev2-drc-windows-cases:
 	  fi; \
 	  grep 'FAIL' $(REV2_BUILD)/cases/$$name.log | sed 's/^/  /'; \
 	done
+
+# Picture of the patch's wiring in the north band, for the documents
+REV2_PICTURE_AREA ?= 100 230 270 256
+
+.PHONY: picture-rev2
+picture-rev2: doc/images/amo_slice_rev2_patch.png
+
+doc/images/amo_slice_rev2_patch.png: $(REV2_BUILD)/final.def scripts/eco_picture.py
+	@mkdir -p $(REV2_BUILD)/images
+	@$(PYTHON_EXE) scripts/eco_picture.py $< --nets $(REV2_BUILD)/spare_patch_nets.txt $(ECO_COMPARE_LEFS) \
+	  --area $(REV2_PICTURE_AREA) --width 1600 --out $(REV2_BUILD)/images/patch.png
+	convert $(REV2_BUILD)/images/patch.png -strip -colors 64 $@
