@@ -48,3 +48,20 @@ amo_slice,setup_slack_ns,0.092986
 amo_slice,synth_cells,12120
 amo_slice,timed_endpoints,28252
 amo_slice,wire_length_um,886586
+amo_slice_rev2,bench_latency_cycles,7
+amo_slice_rev2,bench_retired_per_kcycle,1000
+amo_slice_rev2,bench_sameline_per_kcycle,1000
+amo_slice_rev2,bench_wake_cycles,6
+amo_slice_rev2,cell_area_um2,3051.3
+amo_slice_rev2,core_area_um2,133837
+amo_slice_rev2,die_area_um2,135566
+amo_slice_rev2,excepted_endpoints,324
+amo_slice_rev2,exceptions,14
+amo_slice_rev2,hold_slack_ns,0.011812
+amo_slice_rev2,max_delays_ns,11.25
+amo_slice_rev2,period_ns,1.25
+amo_slice_rev2,power_mw,160.125
+amo_slice_rev2,setup_slack_ns,0.093997
+amo_slice_rev2,synth_cells,12090
+amo_slice_rev2,timed_endpoints,28254
+amo_slice_rev2,wire_length_um,887425

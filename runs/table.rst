@@ -692,3 +692,25 @@ the utilization of the core. The inputs are the working tree on top of
      - 0
      - 3,141 (67.2%), 24,389 logic cells and 240 spares
      - 15 ps of hold kept in the routed repair; sign-off hold +11.7 ps at FF
+   * - rev2 e1
+     - ``8e85ecb``, the ECO of revision 2 on top 31's spares
+     - ``final``
+     - 96.7
+     - 0
+     - -
+     - -
+     - 0
+     - as top 31, 16 spares in use
+     - 41 nets rewired on M1 to M5; flat hold at SS +3.6 ps against +4.2 ps,
+       a new wire's coupling to a clock trunk of the north band
+   * - rev2 (release 1.3)
+     - ``ef18d34``; ``make signoff`` in a fresh clone
+     - ``final``
+     - 96.6
+     - 0
+     - 13.7
+     - -
+     - 0
+     - as top 31, 17 spares in use
+     - group 9's last buffer on ``ring_in[3]``; 43 nets rewired on M1 to M5;
+       flat hold at SS +7.1 ps
