@@ -41,13 +41,17 @@ def window_of(path, columns, rows, width, height):
         fail(f"{path} has {len(tops)} top cells")
     # The clip keeps whole rails and straps that cross the window, and whole
     # cells that stand across its edge, so the window is the one that holds
-    # the centre of all the layers that the clip cut to about one window.
-    # The largest such layer alone put two clips of the ordering partition,
-    # whose windows are 9.5 um tall, on one window.
+    # the centre of all the layers that the clip cut to about one window:
+    # at most 1.5 and at least half a window in each direction. The largest
+    # such layer alone put two clips of the ordering partition, whose windows
+    # are 9.5 um tall, on one window; without the lower bound a cell's small
+    # shapes 13 um east of a top clip's window put two clips on one window.
     cut = None
     for layer in layout.layer_indexes():
         box = tops[0].dbbox_per_layer(layer)
-        if not box.empty() and box.width() <= 1.5 * width and box.height() <= 1.5 * height:
+        if box.empty():
+            continue
+        if 0.5 * width <= box.width() <= 1.5 * width and 0.5 * height <= box.height() <= 1.5 * height:
             cut = box if cut is None else cut + box
     if cut is None:
         fail(f"{path} has no layer cut to one window")
