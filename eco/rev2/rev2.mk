@@ -230,8 +230,12 @@ rev2-compare:
 # DRC windows that the patch's nets cross
 # Each draw of the deck with another seed runs in a folder of its own. The
 # list names every window that a touched net crosses and no run checked.
+# Seeds 2 to 5 left five such windows in the north band's row 24 and 25
+# unchecked; of the draws of seeds 6 to 23, whose clips were looked at and
+# whose runs were stopped before the deck ran, those of 7, 15 and 19 hold
+# the five between them.
 REV2_DIE       := --width 520.704 --height 260.352
-REV2_DRC_SEEDS ?= 2 3 4 5
+REV2_DRC_SEEDS ?= 2 3 4 5 7 15 19
 REV2_DRC_CORES ?= 3
 REV2_DRC_RUNS   = $(wildcard build/signoff/amo_slice_rev2/drc) \
   $(foreach seed,$(REV2_DRC_SEEDS),$(wildcard build/signoff/amo_slice_rev2.drc$(seed)/drc))
