@@ -16,9 +16,12 @@ The specification is [doc/plan.rst](doc/plan.rst) with the port and register
 interface in [doc/interface.rst](doc/interface.rst); the review findings and
 what covers them are in [doc/design_review.rst](doc/design_review.rst), the
 hand-off notes in [doc/integration.rst](doc/integration.rst), and the notes
-of release 1.2 in [doc/release-1.2.rst](doc/release-1.2.rst) (earlier:
+of release 1.3 in [doc/release-1.3.rst](doc/release-1.3.rst) (earlier:
+[doc/release-1.2.rst](doc/release-1.2.rst),
 [doc/release-1.1.rst](doc/release-1.1.rst),
-[doc/release-1.0.rst](doc/release-1.0.rst)).
+[doc/release-1.0.rst](doc/release-1.0.rst)). Release 1.3 is register
+interface revision 2, made as a metal-only ECO of release 1.2's top (see
+[Register interface revision 2](#register-interface-revision-2-release-13)).
 
 ## Status
 
@@ -30,26 +33,30 @@ that the partitions at 54% utilization, the 11.52 um channels and the top's
 bands give is **520.704 x 260.352 um (135,566 um2)**, a 2:1 rectangle with its
 long side south.
 
-**The slice is signed off:** every level gives SIGNOFF PASS in its whole
-sign-off run and every own check passes. `make signoff SIGNOFF_RECORD=--record`
-in a fresh clone of `bd82c71`, with an empty build folder, rebuilt every level
-to GDS (layout top 31 with bank 12 and order 8) and ran the three levels'
-whole sign-off and the project's own checks in 40 minutes: the scan shift
-through every chain at every level (25 at the top, 4 in each partition), the
+**The slice is signed off:** every level and the revision 2 ECO give SIGNOFF
+PASS in their whole sign-off runs, and every own check passes on both top
+layouts. `make signoff SIGNOFF_RECORD=--record` in a fresh clone of
+`97de6c7` (the layouts' inputs of `ef18d34`), with an empty build folder, rebuilt every level to GDS (layout
+top 31 with bank 12 and order 8, byte for byte those of release 1.2) and the
+ECO's layout `amo_slice_rev2`, and ran the four configurations' whole
+sign-off and the project's own checks in 72 minutes: the scan shift through
+every chain at every level (25 at each top, 4 in each partition), the
 four-state reset simulation, the floorplan checks, the partitions' port
 budgets at all five places, the level figures, flat timing in both modes at
-SS and FF, the summed IR drop and the power sources all pass.
-After it, `signoff run --release` gave SIGNOFF PASS at all three levels
-(the top with 30 checks, `record` among them, against the recorded run).
-The runs, with report excerpts, are in
-[runs/amo_slice_signoff_top31.rst](runs/amo_slice_signoff_top31.rst), the
-changes that led to top 31 in
+SS and FF, the summed IR drop and the power sources all pass, on layout top
+31 and again on the ECO's layout. After it, `signoff run --release` gave
+SIGNOFF PASS for all four configurations. The runs, with report excerpts,
+are in [runs/amo_slice_rev2_eco.rst](runs/amo_slice_rev2_eco.rst) (release
+1.3) and [runs/amo_slice_signoff_top31.rst](runs/amo_slice_signoff_top31.rst)
+(release 1.2), the changes that led to top 31 in
 [runs/amo_slice_closure_top31.rst](runs/amo_slice_closure_top31.rst) (and to
 top 30 and 29 in [runs/amo_slice_closure_top30.rst](runs/amo_slice_closure_top30.rst)
 and [runs/amo_slice_closure_top29.rst](runs/amo_slice_closure_top29.rst)),
 the layout runs in [runs/table.rst](runs/table.rst), and the recorded sign-off
-figures in [runs/signoff.csv](runs/signoff.csv). Every figure below comes
-from those runs on layout top 31 unless the row says otherwise.
+figures in [runs/signoff.csv](runs/signoff.csv). Every figure in the next
+table comes from layout top 31's runs unless the row says otherwise; its
+figures equal release 1.2's. The ECO's figures are in the section on
+revision 2.
 
 | target (statement of work) | limit | measured | run |
 |---|---|---|---|
@@ -73,23 +80,42 @@ from those runs on layout top 31 unless the row says otherwise.
 | plain channels | at most 12 um | 11.52 um | floorplan |
 | outline | 2:1, long side south | 520.704 x 260.352 um, frozen | floorplan |
 | cells | about 113,000 placed | 83,211 synthesized; 125,765 placed (top 24,629 with 240 spare cells, bank 21,617 four times, ordering partition 14,668; fill and taps left out) | [runs/synth_first.rst](runs/synth_first.rst); whole sign-off runs |
-| DRC and router violations | none | 0 and 0 at every level; the top's deck ran on 510 of its 1,431 windows of about 10 um in three draws | whole sign-off runs; `--only drc --seed 4` and `--seed 5` |
+| DRC and router violations | none | 0 and 0 at every level; the top's deck ran on 511 of its 1,431 windows of about 10 um in three draws | whole sign-off runs; `--only drc --seed 4` and `--seed 5` |
 | power, sustained workload at TT | (none) | 160.1 mW for the slice with its partitions, 140.5 mW of it in the partitions | top's whole sign-off run |
 
 Open items and limits:
 
-* The DRC deck samples a fifth of each level's windows. On the top, the
-  recorded run and two further seeds checked 510 of the 1,431
+* The DRC deck samples a fifth of each level's windows. On revision 2, the
+  recorded run and seven further draws checked all 39 windows that the
+  patch's nets cross and 861 of the 1,431 in all
+  ([runs/drc_windows_rev2.txt](runs/drc_windows_rev2.txt)). On layout top 31, the
+  recorded run and two further seeds checked 511 of the 1,431
   windows, all clean; on the partitions, the recorded runs and two further
   seeds each checked 71 of the bank's 180 and 87 of the ordering
   partition's 200 windows, all clean
   ([runs/drc_windows_top31.txt](runs/drc_windows_top31.txt),
   [runs/drc_windows_partitions.txt](runs/drc_windows_partitions.txt)).
-  The other windows were not checked.
+  The other windows were not checked. These lists were made again from new
+  runs of the same draws once the list placed each clip by the layers cut
+  to its window alone (it had put 8 of a top draw's 287 clips one window
+  off); the top's count went from 510 to 511.
 * The top's setup slack at SS is below release 1.1's (see the next
   section): its worst path is the maximum delay from `hresetn`, which counts
   from the `hclk` registers' mean clock arrival, and neither that tree nor
-  the path was changed.
+  the path was changed. On revision 2 it is +94.0 ps and flat hold at SS
+  +7.1 ps, better than release 1.2's +93.0 and +4.2 ps but below release
+  1.1's +98.4 and +12.4 ps.
+* Revision 2's patch gates (`eco/rev2/spares.txt`) were worked out by hand
+  from the synthesized revision 2 and the base's netlist; the patch stage
+  chooses the spares and wires them, and the equivalence checks prove the
+  result, but no script derives the gates.
+* On revision 2, the new route of `_09721_` (`CTRL_CORE[1]`'s old next
+  state) runs beside a clock trunk of the north band and delays the capture
+  clock of `u_ring.stage1[3]` by 0.57 ps. A spare buffer in `ring_in[3]`
+  restores that path's hold; the route itself was not moved.
+* Group 10's AO22x1 stays unused on revision 2: the router found no clean
+  access to its B pins for two distinct nets beside the held wires, and the
+  cause was not traced further.
 * The partitions' budgets were not tightened where the top leaves them large
   margins (the banks' record and sweep outputs, and most issue inputs); a
   tighter budget changes the partitions' layouts and sign-off
@@ -148,6 +174,56 @@ flat timing from the whole slice's mean arrival, which the top's own repair
 does not time. Keeping 15 ps of hold in the routed repair instead of 8 ps
 took the top's hold at FF from +2.8 to +11.7 ps and flat hold at SS from
 +2.8 to +4.2 ps (trial c17); no further attempt was made.
+
+## Register interface revision 2 (release 1.3)
+
+Revision 2 changes the top's AHB-Lite slave alone: `ID` reads
+`32'h414D_4F02`, `CTRL` and `CTRL_CORE` reset to 1 so that counting must be
+enabled, and `STATUS[2]` is a sticky flag of every ERROR response that a
+read of `STATUS` clears ([doc/interface.rst](doc/interface.rst), section
+Register interface revision 2). It is made as a metal-only ECO of layout
+top 31: every cell, its place and the fill stay, and the change is wired
+from the top's spare cells on M1 to M5. The RTL and testbench changes are
+patches in `eco/rev2`, which make applies to a copy in `build/rev2`; the
+patch on the spares is `eco/rev2/spares.txt`, the ECO's stages run after
+layout top 31's (`make layout-rev2`), and `signoff/amo_slice_rev2.toml` signs
+the result off against the base with a `[frozen]` table and goals within 2%
+of layout top 31's recorded figures. The patch, its trials and the runs are
+in [runs/amo_slice_rev2_eco.rst](runs/amo_slice_rev2_eco.rst).
+
+![The patch's wiring on the ECO's layout, x 100 to 270 um and y 230 to 256 um of the north band: the touched nets on M2 (blue), M3 (green), M4 (red) and M5 (magenta) over the top's cells, the spare cells in yellow, groups 8, 9 and 10 from west to east; made by make picture-rev2](doc/images/amo_slice_rev2_patch.png)
+
+Each figure comes from the recorded `make signoff` of a fresh clone of
+`97de6c7` (release 1.2's column from the same run's layout top 31, equal to
+release 1.2's records) unless the row names another run.
+
+| figure | release 1.2 (top 31) | target | revision 2 (`amo_slice_rev2`) | run |
+|---|---|---|---|---|
+| base layers: every cell, its place, the fill | layout top 31 | unchanged | unchanged: `ports`, `pins`, `pin_order`, `outline` and `base_layers` pass with 0 changes | whole sign-off run, `frozen` |
+| cells added, moved, removed, resized | | none | 0 moved or resized; 1 added and 1 removed, the spare flip-flop renamed to `u_ahb.error_seen$_SDFFE_PP0P_` in place | same, `goals` and `frozen`; `make rev2-compare` |
+| spares used | 240 in 20 groups | listed by group and kind | 17 in groups 8, 9 and 10, 223 left ([doc/integration.rst](doc/integration.rst), section Spare cells) | the patch stage's report |
+| metal layers changed | | M1 to M5 at most | M2 to M5 and V1 to V4; M6 to M9 and V5 to V8 unchanged | `frozen` layers; `make rev2-compare` |
+| nets rerouted | | only the patch's nets, counted | 43, every one listed by the patch stage (17 new, 26 with a changed pin) | `goals` (`nets_rerouted`); `make rev2-compare` |
+| `equiv`, `rtl`, gate simulation | pass on revision 1 | pass on revision 2 | pass (6, 6 and 20 items) | whole sign-off run |
+| coverage, lines and branches | 99.5% and 99.2% | at least 90% | 99.5% and 99.2% | same |
+| mutants caught, all and control | 96.7% and 95% | 26 of 30 and 14 of 20 | 96.7% and 95% | same |
+| setup at SS, the top | +93.0 ps | no worse | +94.0 ps | same |
+| hold at FF, the top | +11.7 ps | within 25 ps | +11.8 ps | same |
+| flat timing, func SS setup and hold, FF hold | +93.0, +4.2 and +5.9 ps | hold at SS no worse | +94.0, +7.1 and +6.3 ps | `make rev2-flat-timing` |
+| clock slew at TT | 49.6 ps | within 2% | 49.6 ps | whole sign-off run |
+| the new register's clock | | a leaf of `hclk` beside it | 121.0 ps at SS, the 64 `hclk` registers at 119.2 to 121.3 ps (mean 120.6 ps, 120.3 ps before) | flat timing at SS, the ECO's layout |
+| port registers against the mean clock arrival | 12.4 ps | within 62.5 ps | 12.4 ps | whole sign-off run |
+| static IR drop, top | 0.91% | within 2% | 0.92%; summed with a partition within 2.5% (12 checks) | same; `make rev2-ir-levels` |
+| power, sustained workload at TT | 160.1 mW | within 2% | 160.1 mW | same |
+| placed cells | 24,629 | unchanged | 24,629 | same |
+| wire | 886.6 mm | | 887.4 mm, the difference on M2 to M5 | same |
+| partition budgets' least margin | 73.6 ps | kept at every place | 73.1 ps (`u_bank3`'s scan inputs) | `make rev2-partition-budgets` |
+| scan chains | 25, chain 24 of 63 | chain 24 one longer | 25 of 25 shift, chain 24 of 64; the shift fails against layout top 31's chains | `make rev2-scan-shift`, `make rev2-scan-shift-cases` |
+| DRC | 0 | 0, every window that a touched net crosses checked | 0 in every draw; all 39 windows that the 43 nets cross checked, 861 of the die's 1,431 in all ([runs/drc_windows_rev2.txt](runs/drc_windows_rev2.txt)) | whole sign-off run; `make rev2-drc-seed-N` for seeds 2, 3, 4, 5, 7, 15 and 19; `make rev2-drc-windows` |
+
+The ECO's own checks are the same as layout top 31's, run on its layout
+through `build/rev2_levels` (`make rev2-own`), and each has a case on which
+it must fail (`make rev2-cases`, `make rev2-drc-windows-cases`).
 
 ## Using the repository
 
