@@ -92,10 +92,10 @@ What was run
        the partition budgets at all five places, the floorplan checks, the
        level figures, flat timing in ``func`` and ``shift`` at SS and FF, the
        summed IR drop, the power sources, and the ECO's compare with the base
-   * - CI (``.ci/run``) in a fresh clone of ``207929a`` with an empty
+   * - CI (``.ci/run``) in a fresh clone of ``0d83f74`` with an empty
        ``HOME``
      - 15 of 15 steps passed
-     - 8 minutes, the lock, design and bench checks of revision 2 among them
+     - 6 minutes, the lock, design and bench checks of revision 2 among them
    * - DRC draws of the ECO's deck with ``--seed`` 2, 3, 4, 5, 7, 15 and
        19 (``make rev2-drc-seed-N``)
      - ``drc`` passed in each
