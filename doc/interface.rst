@@ -622,7 +622,7 @@ Write-data ring
 ---------------
 
 ``ring_in`` passes through two register stages to ``ring_out``. A value that
-``ring_in`` holds at edge *k* is on ``ring_out`` from edge *k* + 2, so a
+``ring_in`` holds at edge *k* is on ``ring_out`` from edge *k* + 1, so a
 testbench that samples both sees it at edge *k* + 2. The ring's 576 bits are
 not interpreted. The stages have no reset and no clock gate, so the ring
 keeps running through either reset. After power-up ``ring_out`` is undefined
@@ -634,9 +634,10 @@ AHB-Lite slave
 
 The slave takes a transfer when ``ahb_hsel``, ``ahb_hready`` and
 ``ahb_htrans[1]`` are high at an ``hclk`` edge (NONSEQ or SEQ). IDLE and BUSY
-transfers get a zero-wait OKAY. Bursts are taken beat by beat, and
-``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are ignored. Registers are
-32 bits and word aligned at ``ahb_haddr[11:0]``.
+transfers get a zero-wait OKAY. Whenever the slave has no data phase of its
+own, it drives ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY. Bursts are taken
+beat by beat, and ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are
+ignored. Registers are 32 bits and word aligned at ``ahb_haddr[11:0]``.
 
 .. list-table::
    :header-rows: 1
@@ -721,8 +722,9 @@ transfers get a zero-wait OKAY. Bursts are taken beat by beat, and
 Bits not listed read 0 and are ignored on writes. ``STATUS`` reads 1 in bit 0
 while the core is in reset or sweeping, as seen through the synchronizers.
 It shows the live state and has no reset value of its own. Bit 1 is high
-while a core-domain write runs. That write holds the bus with wait states, so
-a read of ``STATUS`` returns 0 in bit 1 in practice.
+while a core-domain write runs, and can also read 1 within four ``hclk``
+cycles after a core reset takes effect. A core-domain write holds the bus with
+wait states, so outside that window a read of ``STATUS`` returns 0 in bit 1.
 
 Registers marked *core* live in the core domain and are reached through a
 handshake. ``ID``, ``STATUS``, reads of ``CTRL`` and reads of ``COUNT_CLEAR``
@@ -734,8 +736,9 @@ clocks, and never more than 16. A ``CTRL`` write updates both ``CTRL`` and the
 core's copy when it completes with OKAY. Every write of ``COUNT_CLEAR`` runs
 the handshake, and the counters are cleared only when bit 0 is 1.
 
-These transfers end with the two-cycle ERROR response, after any wait states,
-and have no effect:
+These transfers have no effect and end with the two-cycle ERROR response,
+with no wait states before it unless the access needs the handshake, and then
+at most 16:
 
 * an address that is not in the table
 * ``ahb_hsize`` other than 2 (word), or ``ahb_haddr[1:0]`` not zero
@@ -766,19 +769,23 @@ relations hold (barring wrap):
 * ``RESPONSES`` = ``OK`` + ``CAS_FAIL`` + ``GRANTED`` + ``RETRY`` + ``ERROR``
 * ``REQUESTS`` − ``RESPONSES`` = the number of attempts parked now
 
+The second relation also needs the slice to have been idle, with nothing
+parked, at the last clear.
+
 
 Resets
 ------
 
 Every flip-flop in the slice uses a synchronous reset or none, so both clocks
-must run while their resets are asserted. ``core_rst_n`` is synchronized to
-``core_clk`` at assertion and release. Its effect inside the slice begins two
-or three edges after it falls and ends two or three edges after it rises.
-``hresetn`` acts directly, at the first ``hclk`` edge that samples it low.
-Hold ``core_rst_n`` low for at least 8 ``core_clk`` cycles and ``hresetn`` for
-at least 4 ``hclk`` cycles, so that each reaches the other domain's
-synchronizer. At power-up assert both, in either order, and release them in
-either order.
+must run while their resets are asserted. ``hclk`` may stop only while no AHB
+transfer is in progress and neither reset is asserted. ``core_rst_n`` is
+synchronized to ``core_clk`` at assertion and release. Its effect inside the
+slice begins two or three edges after it falls and ends two or three edges
+after it rises. ``hresetn`` acts directly, at the first ``hclk`` edge that
+samples it low. Hold ``core_rst_n`` low for at least 8 ``core_clk`` cycles and
+``hresetn`` for at least 4 ``hclk`` cycles, so that each reaches the other
+domain's synchronizer. At power-up assert both, in either order, and release
+them in either order.
 
 Once reset has acted, the control outputs are known: ``req_ready`` and
 ``rsp_valid`` are low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY.
@@ -787,8 +794,8 @@ value.
 
 After the core reset is released, each bank clears the lock, owner and queue
 of its 256 lines, one line per cycle. ``req_ready`` stays low until every bank
-has ended this sweep, at least 256 cycles after the release. A testbench must
-wait for ``req_ready`` and not count cycles.
+has ended this sweep, at least 256 and at most 261 cycles after the release.
+A testbench must wait for ``req_ready`` and not count cycles.
 
 
 Core reset alone
@@ -814,8 +821,9 @@ in full. The ``hclk`` side keeps ``CTRL``, so if ``CTRL`` holds a value other
 than 3 you must write it again after the reset to bring the core's copy back
 in step. The ring keeps running.
 
-The AHB port keeps working. ``STATUS`` bit 0 reads 1 from a few ``hclk``
-cycles after the reset takes effect until a few cycles after the sweep ends.
+The AHB port keeps working. ``STATUS`` bit 0 reads 1 from at most 2
+``core_clk`` and 4 ``hclk`` cycles after the reset takes effect until the
+sweep ends, and 0 from at most 1 ``core_clk`` and 4 ``hclk`` cycles after it.
 Accesses that need the handshake end with ERROR while the core is in reset.
 An access whose handshake was already running when the reset took effect
 ends with either OKAY or ERROR, and the order is free.
