@@ -59,7 +59,8 @@
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=registers",
-      "+test=ring"
+      "+test=ring",
+      "+test=scan"
     ]
   },
   "spec": "doc/plan.rst",

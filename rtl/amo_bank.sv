@@ -419,6 +419,7 @@ module amo_bank
   ) u_waiters (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .entry           (operand_entry),
     .entry_next      (entry_next),
     .entry_prev      (entry_prev),
@@ -571,42 +572,44 @@ module amo_bank
     rec_mask <= exec_mask;
   end
 
-  // Hold the checks until the first reset
-  // A simulation can start from any register state, and the checks relate
-  // registers that agree only once reset has acted. The flop feeds nothing
-  // but the checks, so synthesis removes it.
-  logic reset_seen;
+  // Hold the checks from power-up or scan shift until a reset
+  // Both leave the registers in any state, and the checks relate registers
+  // that agree only once reset has acted. The flop feeds nothing but the
+  // checks, so synthesis removes it.
+  logic checks_on;
 
-  initial reset_seen = 1'b0;
+  initial checks_on = 1'b0;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      reset_seen <= 1'b1;
+    if (scan_en) begin
+      checks_on <= 1'b0;
+    end else if (!core_rst_n) begin
+      checks_on <= 1'b1;
     end
   end
 
   // check the issue discipline
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_on)
     issue_valid |-> !sweep_busy);
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_on)
     issue_valid && in_valid |-> issue_line == in_line);
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_on)
     issue_valid && issue_reissue |-> issue_op == OP_LOCK_ACQUIRE || issue_op == OP_CAS_WAIT);
 
   // check the queue at execute
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_on)
     operand_valid |-> source_meta[31:29] <= Q_CAS_RESCAN);
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_on)
     operand_valid && source_meta[31:29] != Q_EMPTY |-> !free_map[source_meta[22:17]] && !free_map[source_meta[28:23]]);
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_on)
     operand_valid && operand_reissue |-> !entry_free && entry_in_flight);
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_on)
     operand_valid && operand_reissue && operand_op == OP_LOCK_ACQUIRE |-> source_meta[31:29] == Q_LOCK_HANDOFF && source_meta[22:17] == operand_entry);
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_on)
     operand_valid && operand_reissue && operand_op == OP_CAS_WAIT |-> source_meta[31:29] == Q_CAS_PASS || source_meta[31:29] == Q_CAS_RESCAN);
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_on)
     wake && !operand_reissue |-> source_meta[31:29] == Q_CAS || source_meta[31:29] == Q_LOCK);
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_on)
     !(exec_park && exec_wake));
 
 endmodule

@@ -5,6 +5,7 @@ module amo_bank_waiters #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // entry of the operation in execute
   input  logic [5:0]         entry,
@@ -126,38 +127,40 @@ module amo_bank_waiters #(
     end
   end
 
-  // Hold the checks until the first reset
-  // A simulation can start from any register state, and the checks relate
-  // registers that agree only once reset has acted. The flop feeds nothing
-  // but the checks, so synthesis removes it.
-  logic reset_seen;
+  // Hold the checks from power-up or scan shift until a reset
+  // Both leave the registers in any state, and the checks relate registers
+  // that agree only once reset has acted. The flop feeds nothing but the
+  // checks, so synthesis removes it.
+  logic checks_on;
 
-  initial reset_seen = 1'b0;
+  initial checks_on = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
+    if (scan_en) begin
+      checks_on <= 1'b0;
+    end else if (!rst_n) begin
+      checks_on <= 1'b1;
     end
   end
 
   // check the table
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_on)
     offer_valid_q == (|free_q));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_on)
     offer_valid_q |-> free_q[offer_q]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_on)
     offer_valid_q |-> ((free_q & ((WAITERS'(1) << offer_q) - WAITERS'(1))) == '0));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_on)
     (free_q & in_flight_q) == '0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_on)
     take_offer |-> offer_valid_q && !free_entry);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_on)
     free_entry |-> !free_q[entry] && in_flight_q[entry]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_on)
     settle_entry |-> in_flight_q[entry]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_on)
     wake |-> !free_q[wake_entry] && !(free_entry && wake_entry == entry));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_on)
     wake && in_flight_q[wake_entry] |-> settle_entry && wake_entry == entry);
 
 endmodule

@@ -327,24 +327,26 @@ module amo_order (
   // Tie off the scan outputs until the chains are stitched
   assign scan_out = 4'b0;
 
-  // Hold the checks until the first reset
-  // A simulation can start from any register state, and the checks relate
-  // registers that agree only once reset has acted. The flop feeds nothing
-  // but the checks, so synthesis removes it.
-  logic reset_seen;
+  // Hold the checks from power-up or scan shift until a reset
+  // Both leave the registers in any state, and the checks relate registers
+  // that agree only once reset has acted. The flop feeds nothing but the
+  // checks, so synthesis removes it.
+  logic checks_on;
 
-  initial reset_seen = 1'b0;
+  initial checks_on = 1'b0;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      reset_seen <= 1'b1;
+    if (scan_en) begin
+      checks_on <= 1'b0;
+    end else if (!core_rst_n) begin
+      checks_on <= 1'b1;
     end
   end
 
   // Check the early reissue outputs
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_on)
     $past(core_rst_n) |-> reissue_valid == $past(reissue_next_valid));
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_on)
     $past(core_rst_n) && reissue_valid |-> reissue_bank == $past(reissue_next_bank) && reissue_line == $past(reissue_next_line));
 
 endmodule

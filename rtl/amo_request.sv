@@ -5,6 +5,7 @@ module amo_request
 (
   input  logic         core_clk,
   input  logic         core_rst_n,
+  input  logic         scan_en,
   input  logic         req_enable,
   input  logic [3:0]   sweep_busy,
 
@@ -377,34 +378,36 @@ module amo_request
     end
   end
 
-  // Hold the checks until the first reset
-  // A simulation can start from any register state, and the checks relate
-  // registers that agree only once reset has acted. The flop feeds nothing
-  // but the checks, so synthesis removes it.
-  logic reset_seen;
+  // Hold the checks from power-up or scan shift until a reset
+  // Both leave the registers in any state, and the checks relate registers
+  // that agree only once reset has acted. The flop feeds nothing but the
+  // checks, so synthesis removes it.
+  logic checks_on;
 
-  initial reset_seen = 1'b0;
+  initial checks_on = 1'b0;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      reset_seen <= 1'b1;
+    if (scan_en) begin
+      checks_on <= 1'b0;
+    end else if (!core_rst_n) begin
+      checks_on <= 1'b1;
     end
   end
 
   // Check the hold register and the registered choice
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_on)
     !(hold_keep && arriving));
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_on)
     arriving == reissue_valid);
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_on)
     arriving |-> arriving_bank == reissue_bank && arriving_line == reissue_line);
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_on)
     $past(core_rst_n) |-> hold_enable == hold_load);
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_on)
     hold_pop |-> hold_valid);
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_on)
     straight |-> reissue_valid && !hold_valid);
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_on)
     skid_pop |-> skid_head_valid && !hold_valid && !reissue_valid);
 
 endmodule

@@ -121,6 +121,7 @@ module amo_slice (
   amo_request u_request (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_sync_n),
+    .scan_en       (scan_en),
     .req_enable    (req_enable),
     .sweep_busy    (sweep_busy),
     .req_valid     (req_valid),
@@ -449,21 +450,23 @@ module amo_slice (
     end
   end
 
-  // Hold the checks until the first reset
-  // A simulation can start from any register state, and the checks relate
-  // registers that agree only once reset has acted. The flop feeds nothing
-  // but the checks, so synthesis removes it.
-  logic reset_seen;
+  // Hold the checks from power-up or scan shift until a reset
+  // Both leave the registers in any state, and the checks relate registers
+  // that agree only once reset has acted. The flop feeds nothing but the
+  // checks, so synthesis removes it.
+  logic checks_on;
 
-  initial reset_seen = 1'b0;
+  initial checks_on = 1'b0;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_sync_n) begin
-      reset_seen <= 1'b1;
+    if (scan_en) begin
+      checks_on <= 1'b0;
+    end else if (!core_rst_sync_n) begin
+      checks_on <= 1'b1;
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (core_rst_sync_n !== 1'b1 || !reset_seen)
+  assert property (@(posedge core_clk) disable iff (core_rst_sync_n !== 1'b1 || scan_en !== 1'b0 || !checks_on)
     ($past(wake_seen, 6)
      && $past(core_rst_sync_n, 1) && $past(core_rst_sync_n, 2) && $past(core_rst_sync_n, 3)
      && $past(core_rst_sync_n, 4) && $past(core_rst_sync_n, 5) && $past(core_rst_sync_n, 6))

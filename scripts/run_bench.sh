@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-tests="workload same_line interleave locks directed full core_reset ahb_reset registers ring"
+tests="workload same_line interleave locks directed full core_reset ahb_reset registers ring scan"
 seed=${SEED:-1}
 files=${BENCH_FILES:-tb/amo_slice_tb.f}
 out=${BENCH_OUT:-build/bench}
