@@ -1,6 +1,6 @@
 # Testbench runs in the four-state simulator
 
-SIM_TESTS ?= workload same_line interleave locks directed full core_reset ahb_reset registers ring
+SIM_TESTS ?= workload same_line interleave locks directed full core_reset ahb_reset registers ring scan
 SIM_SEED ?= 1
 SIM_DIR ?= build/sim
 
