@@ -2,6 +2,7 @@
   "top": "amo_order",
   "files": [
     "rtl/amo_pkg.sv",
+    "rtl/clock_gate.sv",
     "rtl/sram_256x128.sv",
     "rtl/sram_256x32.sv",
     "rtl/amo_order.sv"
@@ -23,6 +24,7 @@
     "top": "amo_slice_tb",
     "files": [
       "rtl/synchronizer.sv",
+    "rtl/clock_gate.sv",
       "rtl/clock_gate.sv",
       "rtl/amo_bank_waiters.sv",
       "rtl/amo_bank_execute.sv",

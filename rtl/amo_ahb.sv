@@ -5,6 +5,7 @@ module amo_ahb (
   input  logic        hresetn,
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   input  logic        hreset_core_n,
   input  logic        core_reset_hclk,
 
@@ -89,6 +90,8 @@ module amo_ahb (
   logic [31:0] read_data;
   logic [1:0]  ctrl_core;
   logic        core_busy_sample;
+  logic        read_load;
+  logic        read_clk;
 
   // Ignore burst, protection, lock and SEQ, because every register is a single word.
   logic unused_inputs;
@@ -280,12 +283,17 @@ module amo_ahb (
   end
 
   // hold read data for hclk
-  always_ff @(posedge core_clk) begin
-    if (request_new && request_op == OP_READ_CTRL) begin
-      read_data <= {30'b0, ctrl_core};
-    end else if (count_read_capture) begin
-      read_data <= count_read_data;
-    end
+  assign read_load = (request_new && request_op == OP_READ_CTRL) || count_read_capture;
+
+  clock_gate u_read_gate (
+    .clk         (core_clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= count_read_capture ? count_read_data : {30'b0, ctrl_core};
   end
 
   // update the core copy of CTRL

@@ -5,6 +5,7 @@ module amo_counters
 (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   input  logic        count_enable,
   input  logic        count_clear,
   input  logic        accept_event,
@@ -23,6 +24,8 @@ module amo_counters
   logic [COUNTERS-1:0] event_sample;
   logic [31:0]         count [COUNTERS];
   logic [31:0]         read_value;
+  logic [COUNTERS-1:0] count_clk;
+  logic                read_clk;
 
   // list events in register map order
   assign events[0] = accept_event;
@@ -46,11 +49,18 @@ module amo_counters
   end
 
   // count and clear
-  always_ff @(posedge core_clk) begin
-    for (int i = 0; i < COUNTERS; i++) begin
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_count
+    clock_gate u_count_gate (
+      .clk         (core_clk),
+      .enable      (!core_rst_n || count_clear || event_sample[i]),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk[i])
+    );
+
+    always_ff @(posedge count_clk[i]) begin
       if (!core_rst_n || count_clear) begin
         count[i] <= '0;
-      end else if (event_sample[i]) begin
+      end else begin
         count[i] <= count[i] + 32'd1;
       end
     end
@@ -67,10 +77,15 @@ module amo_counters
   end
 
   // register read data
-  always_ff @(posedge core_clk) begin
-    if (count_read_req) begin
-      count_read_data <= read_value;
-    end
+  clock_gate u_read_gate (
+    .clk         (core_clk),
+    .enable      (count_read_req),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    count_read_data <= read_value;
   end
 
 endmodule

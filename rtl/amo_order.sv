@@ -128,6 +128,11 @@ module amo_order (
   logic [1:0] read_bank;
   logic [5:0] read_entry;
 
+  logic record_clk;
+  logic response_clk;
+  logic wake_clk;
+  logic reissue_clk;
+
   // Gather the bank records
   assign bank_valid = {rec3_valid, rec2_valid, rec1_valid, rec0_valid};
   assign bank_rsp   = bank_valid & {rec3_rsp, rec2_rsp, rec1_rsp, rec0_rsp};
@@ -169,11 +174,16 @@ module amo_order (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (select_valid) begin
-      record      <= selected;
-      record_bank <= select_bank;
-    end
+  clock_gate u_record_gate (
+    .clk         (core_clk),
+    .enable      (select_valid),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record      <= selected;
+    record_bank <= select_bank;
   end
 
   // Load the response register
@@ -185,12 +195,17 @@ module amo_order (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (record_rsp) begin
-      rsp_status <= record.status;
-      rsp_tag    <= record.tag;
-      rsp_data   <= record.data;
-    end
+  clock_gate u_response_gate (
+    .clk         (core_clk),
+    .enable      (record_rsp),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    rsp_status <= record.status;
+    rsp_tag    <= record.tag;
+    rsp_data   <= record.data;
   end
 
   // Register the event strobes
@@ -273,11 +288,16 @@ module amo_order (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (record_wake) begin
-      read_bank  <= record_bank;
-      read_entry <= record.entry;
-    end
+  clock_gate u_wake_gate (
+    .clk         (core_clk),
+    .enable      (record_wake),
+    .test_enable (scan_en),
+    .gated_clk   (wake_clk)
+  );
+
+  always_ff @(posedge wake_clk) begin
+    read_bank  <= record_bank;
+    read_entry <= record.entry;
   end
 
   // Announce the reissue a cycle ahead
@@ -292,11 +312,9 @@ module amo_order (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (record_wake) begin
-      reissue_next_bank <= record_bank;
-      reissue_next_line <= record.line;
-    end
+  always_ff @(posedge wake_clk) begin
+    reissue_next_bank <= record_bank;
+    reissue_next_line <= record.line;
   end
 
   // Load the reissue register
@@ -310,18 +328,23 @@ module amo_order (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (read_pending) begin
-      reissue_bank  <= read_bank;
-      reissue_entry <= read_entry;
-      reissue_mask  <= store_read_payload[639:576];
-      reissue_cmp   <= store_read_payload[575:512];
-      reissue_data  <= store_read_payload[511:0];
-      reissue_op    <= store_read_meta[3:0];
-      reissue_line  <= store_read_meta[11:4];
-      reissue_word  <= store_read_meta[14:12];
-      reissue_tag   <= store_read_meta[28:15];
-    end
+  clock_gate u_reissue_gate (
+    .clk         (core_clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (reissue_clk)
+  );
+
+  always_ff @(posedge reissue_clk) begin
+    reissue_bank  <= read_bank;
+    reissue_entry <= read_entry;
+    reissue_mask  <= store_read_payload[639:576];
+    reissue_cmp   <= store_read_payload[575:512];
+    reissue_data  <= store_read_payload[511:0];
+    reissue_op    <= store_read_meta[3:0];
+    reissue_line  <= store_read_meta[11:4];
+    reissue_word  <= store_read_meta[14:12];
+    reissue_tag   <= store_read_meta[28:15];
   end
 
   // Tie off the scan outputs until the chains are stitched

@@ -88,6 +88,11 @@ module amo_request
   logic     skid_spare_valid_next;
   logic     skid_pop;
   logic     skid_keep;
+  logic     head_load;
+  logic     spare_load;
+  logic     head_clk;
+  logic     spare_clk;
+  logic     hold_clk;
 
   logic [1:0] hold_bank;
   payload_t   hold;
@@ -230,16 +235,21 @@ module amo_request
     end
   end
 
-  // Load the payload under a registered copy of hold_load, to keep its 675 enables
-  // off the path of the choice.
+  // Gate the payload's clock with a registered copy of hold_load, to keep the
+  // gate's enable off the path of the choice.
   always_ff @(posedge core_clk) begin
     hold_enable <= reissue_next_valid && !(next_go && choose_woken);
   end
 
-  always_ff @(posedge core_clk) begin
-    if (hold_enable) begin
-      hold <= woken_payload;
-    end
+  clock_gate u_hold_gate (
+    .clk         (core_clk),
+    .enable      (hold_enable),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold <= woken_payload;
   end
 
   // Update the skid buffer
@@ -265,20 +275,29 @@ module amo_request
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (!skid_head_valid || skid_pop) begin
-      if (skid_spare_valid) begin
-        skid_head <= skid_spare;
-      end else if (accept) begin
-        skid_head <= incoming;
-      end
-    end
+  assign head_load  = (!skid_head_valid || skid_pop) && (skid_spare_valid || accept);
+  assign spare_load = accept && (skid_spare_valid || (skid_head_valid && !skid_pop));
+
+  clock_gate u_head_gate (
+    .clk         (core_clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  clock_gate u_spare_gate (
+    .clk         (core_clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    skid_head <= skid_spare_valid ? skid_spare : incoming;
   end
 
-  always_ff @(posedge core_clk) begin
-    if (accept && (skid_spare_valid || (skid_head_valid && !skid_pop))) begin
-      skid_spare <= incoming;
-    end
+  always_ff @(posedge spare_clk) begin
+    skid_spare <= incoming;
   end
 
   // Apply the spacing rule to every possible candidate

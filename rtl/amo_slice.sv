@@ -376,6 +376,7 @@ module amo_slice (
     .hresetn         (hresetn),
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_sync_n),
+    .scan_en         (scan_en),
     .hreset_core_n   (hreset_core_n),
     .core_reset_hclk (core_reset_hclk),
     .ahb_hsel        (ahb_hsel),
@@ -404,6 +405,7 @@ module amo_slice (
   amo_counters u_counters (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_sync_n),
+    .scan_en         (scan_en),
     .count_enable    (count_enable),
     .count_clear     (count_clear),
     .accept_event    (accept_event),
