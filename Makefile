@@ -106,6 +106,33 @@ build/equiv/%.placed/result.txt: build/equiv/%.placed/inputs.key
 .PHONY: $(addprefix equiv-placed-,$(PARTITIONS))
 $(addprefix equiv-placed-,$(PARTITIONS)): equiv-placed-%: build/equiv/%.placed/result.txt
 
+# Clock gates of every level and of revision 2
+# Each level's netlist must hold clock gates whose test enable is scan_en. The
+# check reads the synthesized netlists unless CLOCK_GATE_STAGE names another,
+# as final for the routed ones.
+CLOCK_GATE_STAGE    ?= synth
+CLOCK_GATE_NETLISTS  = $(foreach level,$(LEVELS) amo_slice_rev2,build/$(level)/$(CLOCK_GATE_STAGE).v)
+CLOCK_GATE_CASES    := $(wildcard tests/cases/clock_gates_*.sed)
+
+.PHONY: clock-gates clock-gates-cases
+clock-gates:
+	@$(PYTHON_EXE) scripts/clock_gates.py $(CLOCK_GATE_NETLISTS)
+
+# Each case edits a copy of the ordering partition's netlist, and the check
+# must fail on it
+clock-gates-cases: build/amo_order/synth.v
+	@mkdir -p build/clock_gates
+	@for case in $(CLOCK_GATE_CASES); do \
+	  copy=build/clock_gates/$$(basename $$case .sed).v; \
+	  sed -f $$case build/amo_order/synth.v > $$copy; \
+	  ! cmp -s build/amo_order/synth.v $$copy || { echo "clock_gates case $$case changes nothing"; exit 1; }; \
+	  echo "clock_gates case $$case"; \
+	  if $(PYTHON_EXE) scripts/clock_gates.py $$copy > $$copy.log 2>&1; then \
+	    echo "  the check passed a bad input, see $$copy.log"; exit 1; \
+	  fi; \
+	  grep FAIL $$copy.log | sed 's/^/  /'; \
+	done
+
 # Early sign-off of the constraints
 # It judges the synthesized netlist unless EARLY_<level> names a placed DEF.
 # EARLY_OPTIONS_<level> can set [vars] entries, as -D blocks=FOLDER.
@@ -133,12 +160,12 @@ $(addprefix signoff-bench-,$(LEVELS)): signoff-bench-%:
 # it wrote. The own checks that read only the layout run beside the top's
 # sign-off; those that read its results run after it. Every step runs,
 # and the target fails where any of them did.
-# The revision 2 ECO of the top follows, with the same checks of its layout.
+# Revision 2 of the top follows, with the same checks of its layout.
 # SIGNOFF_RECORD=--record writes each run's figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 SIGNOFF_PARTITION_CORES ?= 7
 SIGNOFF_TOP_CORES       ?= 10
-SIGNOFF_OWN_LAYOUT := scan-shift reset-xcheck partition-budgets bump-sources \
+SIGNOFF_OWN_LAYOUT := scan-shift reset-xcheck partition-budgets bump-sources clock-gates \
   $(addprefix check-floorplan-,$(LEVELS))
 SIGNOFF_OWN_RUNS   := figures flat-timing ir-levels
 SIGNOFF_OWN        := $(SIGNOFF_OWN_LAYOUT) $(SIGNOFF_OWN_RUNS)
@@ -155,7 +182,7 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 signoff: layout
 	@status=0; \
 	$(MAKE) -k -j2 $(addprefix signoff-,$(PARTITIONS)) SIGNOFF_CORES=$(SIGNOFF_PARTITION_CORES) || status=1; \
-	$(MAKE) -k -j3 signoff-amo_slice $(SIGNOFF_OWN_LAYOUT) SIGNOFF_CORES=$(SIGNOFF_TOP_CORES) || status=1; \
+	$(MAKE) -k -j3 signoff-amo_slice $(SIGNOFF_OWN_LAYOUT) SIGNOFF_CORES=$(SIGNOFF_TOP_CORES) CLOCK_GATE_STAGE=final || status=1; \
 	$(MAKE) -k $(SIGNOFF_OWN_RUNS) || status=1; \
 	$(MAKE) -k -j3 signoff-amo_slice_rev2 $(REV2_OWN_LAYOUT) SIGNOFF_CORES=$(SIGNOFF_TOP_CORES) || status=1; \
 	$(MAKE) -k $(REV2_OWN_RUNS) || status=1; \

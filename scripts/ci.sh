@@ -53,6 +53,8 @@ step early-amo_bank 4 "check-stage" \
   "$make early-amo_bank EARLY_amo_bank=build/amo_bank/5_scan_stitch.def SIGNOFF_CORES=4"
 step early-amo_order 4 "synth-amo_order" "$make early-amo_order SIGNOFF_CORES=4"
 step early-amo_slice 4 "synth-amo_slice" "$make early-amo_slice SIGNOFF_CORES=4 $top_options"
+step clock-gates 1 "synth-amo_bank synth-amo_order synth-amo_slice" \
+  "$make synth-amo_slice_rev2 && $make clock-gates && $make clock-gates-cases"
 step equiv-placed 4 "check-stage" "$make equiv-placed-amo_bank EQUIV_THREADS=4 EQUIV_WALL_S=600"
 step check-stage-cases 4 "check-stage" "$make check-stage-cases PNR_THREADS=4"
 step floorplan 4 "check-stage" "$make check-floorplan-amo_bank PNR_THREADS=4"
