@@ -173,8 +173,7 @@ SIGNOFF_OWN        := $(SIGNOFF_OWN_LAYOUT) $(SIGNOFF_OWN_RUNS)
 .PHONY: signoff layout $(addprefix signoff-,$(LEVELS))
 layout:
 	$(MAKE) $(addprefix views-,$(PARTITIONS)) $(foreach level,$(PARTITIONS),build/$(level)/images/routed.png)
-	$(MAKE) views-amo_slice build/amo_slice/images/routed.png
-	$(MAKE) layout-rev2
+	$(MAKE) -j2 views-amo_slice build/amo_slice/images/routed.png layout-rev2
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out build/signoff/$* $(SIGNOFF_RECORD)

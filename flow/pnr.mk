@@ -23,11 +23,21 @@ SDC_amo_slice     ?= constraints/amo_slice.func.sdc
 # reads (flow/settings/amo_slice.tcl)
 PNR_BUDGET_SDC_amo_slice := constraints/amo_slice.budgets.sdc constraints/partition_budgets.sdc
 
+# A variant runs the flow of another level, its base, on a netlist of its own
+# and in a folder of its own. Revision 2 of the register interface is laid out
+# so, with the top's settings, floorplan and scripts.
+PNR_VARIANTS := amo_slice_rev2
+PNR_BASE_amo_slice_rev2 := amo_slice
+NETLIST_amo_slice_rev2  ?= $(PNR_BUILD)/amo_slice_rev2/synth.v
+SDC_amo_slice_rev2      ?= $(SDC_amo_slice)
+PNR_BUDGET_SDC_amo_slice_rev2 := $(PNR_BUDGET_SDC_amo_slice)
+pnr_base = $(or $(PNR_BASE_$(1)),$(1))
+
 PNR_STAGES := 1_floorplan 2_power 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place \
   7_cts 8_route 9_fill 10_eco final
 
 # Environment of one run on level $(1)
-pnr_env = FLOW_DIR=$(PNR_FLOW) PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) \
+pnr_env = FLOW_DIR=$(PNR_FLOW) PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(call pnr_base,$(1)) \
   BUILD_DIR=$(PNR_BUILD)/$(1) BLOCK_DIR=$(PNR_BUILD) \
   NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) THREADS=$(PNR_THREADS) PNR_HOOKS=$(PNR_HOOKS)
 
@@ -63,15 +73,15 @@ define pnr_key
 endef
 
 # Files that each stage reads besides the checkpoint before it
-PNR_READS_1_floorplan     = $(PNR_FLOW)/floorplan.tcl $(wildcard $(PNR_FLOW)/floorplan_$(1).tcl) $(PNR_FLOW)/pins.tcl \
-  $(PNR_FLOW)/load.tcl $(PNR_FLOW)/settings/common.tcl $(PNR_FLOW)/settings/$(1).tcl $(NETLIST_$(1)) \
-  $(or $(SDC_INPUTS_$(1)),$(SDC_$(1))) $(if $(filter amo_slice,$(1)),$(PNR_ABSTRACT_KEYS)) $(PNR_HOOKS)
+PNR_READS_1_floorplan     = $(PNR_FLOW)/floorplan.tcl $(wildcard $(PNR_FLOW)/floorplan_$(call pnr_base,$(1)).tcl) $(PNR_FLOW)/pins.tcl \
+  $(PNR_FLOW)/load.tcl $(PNR_FLOW)/settings/common.tcl $(PNR_FLOW)/settings/$(call pnr_base,$(1)).tcl $(NETLIST_$(1)) \
+  $(or $(SDC_INPUTS_$(1)),$(SDC_$(1))) $(if $(filter amo_slice,$(call pnr_base,$(1))),$(PNR_ABSTRACT_KEYS)) $(PNR_HOOKS)
 PNR_READS_2_power         = $(PNR_FLOW)/power.tcl
 PNR_READS_3_scan_swap     = $(PNR_FLOW)/scan_swap.tcl
-PNR_READS_4_global_place  = $(PNR_FLOW)/global_place.tcl $(wildcard $(PNR_FLOW)/place_$(1).tcl) $(PNR_FLOW)/spares.tcl
+PNR_READS_4_global_place  = $(PNR_FLOW)/global_place.tcl $(wildcard $(PNR_FLOW)/place_$(call pnr_base,$(1)).tcl) $(PNR_FLOW)/spares.tcl
 PNR_READS_5_scan_stitch   = $(PNR_FLOW)/scan_stitch.tcl
 PNR_READS_6_detail_place  = $(PNR_FLOW)/detail_place.tcl $(PNR_BUDGET_SDC_$(1))
-PNR_READS_7_cts           = $(PNR_FLOW)/cts.tcl $(wildcard $(PNR_FLOW)/cts_$(1).tcl) $(PNR_FLOW)/hold_repair.tcl \
+PNR_READS_7_cts           = $(PNR_FLOW)/cts.tcl $(wildcard $(PNR_FLOW)/cts_$(call pnr_base,$(1)).tcl) $(PNR_FLOW)/hold_repair.tcl \
   $(PNR_FLOW)/partition_clocks.tcl $(PNR_FLOW)/partition_insertion.tcl scripts/clock_latency.tcl
 PNR_READS_8_route         = $(PNR_FLOW)/route.tcl $(PNR_FLOW)/hold_repair.tcl
 PNR_READS_9_fill          = $(PNR_FLOW)/fill.tcl
@@ -118,14 +128,14 @@ PNR_ABSTRACT_KEYS := $(foreach block,$(PNR_PARTITIONS),$(PNR_BUILD)/$(block)/key
 
 define pnr_stage_rules
 $(PNR_BUILD)/$(1)/keys/$(2).key: $(if $(PNR_BEFORE_$(2)),$(PNR_BUILD)/$(1)/keys/$(PNR_BEFORE_$(2)).key,\
-    $(NETLIST_$(1)) $(if $(filter amo_slice,$(1)),$(PNR_ABSTRACT_KEYS))) $(PNR_FORCE)
+    $(NETLIST_$(1)) $(if $(filter amo_slice,$(call pnr_base,$(1))),$(PNR_ABSTRACT_KEYS))) $(PNR_FORCE)
 	$$(call pnr_key,$$(call pnr_key_inputs,$(1),$(2)),$$(call pnr_key_command,$(1),$(2)))
 
 $(PNR_BUILD)/$(1)/$(2).odb: $(PNR_BUILD)/$(1)/keys/$(2).key $(if $(PNR_BEFORE_$(2)),| $(PNR_BUILD)/$(1)/$(PNR_BEFORE_$(2)).odb)
 	$$(call pnr_run,$(PNR_FLOW)/$(PNR_SCRIPT_$(2)).tcl,$(1),$(if $(PNR_THREADS_$(2)),THREADS=$(PNR_THREADS_$(2))),$(PNR_SCRIPT_$(2)))
 
 endef
-$(foreach level,$(PNR_LEVELS),$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage_rules,$(level),$(stage)))))
+$(foreach level,$(PNR_LEVELS) $(PNR_VARIANTS),$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage_rules,$(level),$(stage)))))
 
 $(PNR_BUILD)/%/reports/timing.rpt: $(PNR_BUILD)/%/6_detail_place.odb $(PNR_FLOW)/timing.tcl
 	$(call pnr_run,$(PNR_FLOW)/timing.tcl,$*,,timing)
@@ -145,7 +155,7 @@ $(PNR_ALL_ABSTRACTS): $(PNR_BUILD)/%.lef: $$(dir $$@)keys/abstract.key | $$(dir 
 	$(call pnr_run,$(PNR_FLOW)/abstract.tcl,$(notdir $*),CORNER=FF ABSTRACT_STAGE=$(ABSTRACT_STAGE),abstract_fast)
 
 # The top starts from the partitions' abstracts
-$(PNR_BUILD)/amo_slice/1_floorplan.odb: | $(PNR_ABSTRACTS)
+$(PNR_BUILD)/amo_slice/1_floorplan.odb $(PNR_BUILD)/amo_slice_rev2/1_floorplan.odb: | $(PNR_ABSTRACTS)
 
 $(PNR_BUILD)/%/7_global_route.odb: $(PNR_BUILD)/%/6_detail_place.odb $(PNR_FLOW)/global_route.tcl
 	$(call pnr_run,$(PNR_FLOW)/global_route.tcl,$*,,global_route)
@@ -158,13 +168,16 @@ PNR_LEFS_amo_bank  = $(PNR_CELL_LEFS) $(foreach macro,$(PNR_SRAMS),$(PLATFORM_DI
 PNR_LEFS_amo_order = $(PNR_LEFS_amo_bank)
 PNR_LEFS_amo_slice = $(PNR_CELL_LEFS) $(PNR_ABSTRACTS)
 PNR_GDS_amo_slice  = $(foreach block,$(PNR_PARTITIONS),$(PNR_BUILD)/$(block)/final.gds)
+PNR_LEFS_amo_slice_rev2 = $(PNR_LEFS_amo_slice)
+PNR_GDS_amo_slice_rev2  = $(PNR_GDS_amo_slice)
 
 PNR_GDS_KEYS_amo_slice = $(foreach block,$(PNR_PARTITIONS),$(PNR_BUILD)/$(block)/keys/gds.key)
+PNR_GDS_KEYS_amo_slice_rev2 = $(PNR_GDS_KEYS_amo_slice)
 
-$(foreach level,$(PNR_LEVELS),$(PNR_BUILD)/$(level)/keys/gds.key): $(PNR_BUILD)/%/keys/gds.key: $(PNR_BUILD)/%/keys/final.key $$(PNR_GDS_KEYS_$$*) $(PNR_FORCE)
+$(foreach level,$(PNR_LEVELS) $(PNR_VARIANTS),$(PNR_BUILD)/$(level)/keys/gds.key): $(PNR_BUILD)/%/keys/gds.key: $(PNR_BUILD)/%/keys/final.key $$(PNR_GDS_KEYS_$$*) $(PNR_FORCE)
 	$(call pnr_key,$(PNR_FLOW)/gds.py $< $(PNR_GDS_KEYS_$*),gds level=$* cells=$(PNR_CELL_GDS) empty=fakeram.*)
 
-$(foreach level,$(PNR_LEVELS),$(PNR_BUILD)/$(level)/final.gds): $(PNR_BUILD)/%/final.gds: $(PNR_BUILD)/%/keys/gds.key | $(PNR_BUILD)/%/final.odb $$(PNR_GDS_$$*)
+$(foreach level,$(PNR_LEVELS) $(PNR_VARIANTS),$(PNR_BUILD)/$(level)/final.gds): $(PNR_BUILD)/%/final.gds: $(PNR_BUILD)/%/keys/gds.key | $(PNR_BUILD)/%/final.odb $$(PNR_GDS_$$*)
 	@echo "pnr: $* gds"
 	@$(PYTHON_EXE) $(PNR_FLOW)/gds.py --def $(PNR_BUILD)/$*/final.def \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PNR_LEFS_$*) \
