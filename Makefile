@@ -54,7 +54,7 @@ PARTITION_VIEWS := $(wildcard $(foreach block,$(PARTITIONS),build/$(block)/abstr
 SRAMS           := fakeram_256x128 fakeram7_256x32
 SYNTH_OPTIONS_amo_bank  := $(addprefix -macro ,$(SRAMS)) -reset core_rst_n
 SYNTH_OPTIONS_amo_order := $(addprefix -macro ,$(SRAMS)) -reset core_rst_n
-SYNTH_OPTIONS_amo_slice := $(addprefix -blackbox ,$(PARTITIONS)) $(addprefix -lib ,$(PARTITION_VIEWS)) \
+SYNTH_OPTIONS_amo_slice := $(addprefix -macro ,$(SRAMS)) $(addprefix -blackbox ,$(PARTITIONS)) $(addprefix -lib ,$(PARTITION_VIEWS)) \
   -reset core_rst_n -reset hresetn
 SYNTH_EXTRA_amo_slice   := $(PARTITION_VIEWS)
 

@@ -22,6 +22,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Typical-only SRAM views
+# The SRAM macros have a typical Liberty view only, so their delays carry 10%
+# each way. They sit inside the partitions: flat timing links them, and the
+# top's own timing reads the partitions' views, which carry the derate already.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
 # Mean clock arrival
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]

@@ -39,7 +39,7 @@ foreach block $HARD_BLOCKS {
 
 # Read timing views of one corner, into one scene of several if named
 proc read_corner_libraries {corner {scene ""}} {
-  global platform_dir CELL_VTS SRAM_MACROS HARD_BLOCKS
+  global platform_dir CELL_VTS SRAM_MACROS SDC_MACROS HARD_BLOCKS
   set lib_dir $platform_dir/lib/NLDM
   set target [expr {$scene eq "" ? {} : [list -corner $scene]}]
   foreach vt $CELL_VTS {
@@ -49,7 +49,7 @@ proc read_corner_libraries {corner {scene ""}} {
     }
     read_liberty {*}$target $lib_dir/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib
   }
-  foreach macro $SRAM_MACROS {
+  foreach macro [concat $SRAM_MACROS $SDC_MACROS] {
     read_liberty {*}$target $lib_dir/$macro.lib
   }
   set view [string map {SS slow FF fast TT typical} $corner]

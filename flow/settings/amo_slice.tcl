@@ -1,6 +1,8 @@
 # Top level settings
 
 set HARD_BLOCKS {amo_bank amo_order}
+# The constraints derate the partitions' SRAMs for flat timing
+set SDC_MACROS {fakeram_256x128 fakeram7_256x32}
 
 # floorplan
 # The partitions stand in three columns between a north band and a south

@@ -9,6 +9,9 @@ set TAP_CELL TAPCELL_ASAP7_75t_R
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* SDFL* ICGx*DC_ASAP7*}
 set SRAM_MACROS {}
 set HARD_BLOCKS {}
+# Macros that the level's constraints name without holding them: only their
+# timing views are read
+set SDC_MACROS {}
 
 # Round a length onto a grid
 proc snap_up {value grid} {
