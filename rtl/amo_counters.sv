@@ -20,12 +20,12 @@ module amo_counters
 
   localparam int COUNTERS = 9;
 
-  logic [COUNTERS-1:0] events;
-  logic [COUNTERS-1:0] event_sample;
-  logic [31:0]         count [COUNTERS];
-  logic [31:0]         read_value;
-  logic [COUNTERS-1:0] count_clk;
-  logic                read_clk;
+  logic [COUNTERS-1:0]       events;
+  logic [COUNTERS-1:0]       event_sample;
+  logic [COUNTERS-1:0][31:0] count;
+  logic [31:0]               read_value;
+  logic [COUNTERS-1:0]       count_clk;
+  logic                      read_clk;
 
   // list events in register map order
   assign events[0] = accept_event;
