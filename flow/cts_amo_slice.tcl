@@ -117,7 +117,7 @@ proc net_driver {net} {
 proc register_tap {inst} {
   set taps $::CLOCK_TAPS
   set pin CLK
-  for {set depth 0} {$depth < 32} {incr depth} {
+  for {set depth 0} {$depth < 256} {incr depth} {
     set net [[$inst findITerm $pin] getNet]
     if {$net eq "NULL"} {
       return ""
@@ -132,6 +132,110 @@ proc register_tap {inst} {
     set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
   }
   return ""
+}
+
+# The clock gate above a register, or none
+proc register_gate {inst} {
+  set pin CLK
+  for {set depth 0} {$depth < 256} {incr depth} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set inst [net_driver $net]
+    if {$inst eq "" || [$inst getName] in $::CLOCK_TAPS} {
+      return ""
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set pin A
+  }
+  return ""
+}
+
+# Mean arrival of the registers behind each clock gate, by the gate's tap
+proc gate_arrivals {} {
+  set block [ord::get_db_block]
+  set sums [dict create]
+  foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set gate [register_gate $inst]
+    if {$gate ne ""} {
+      dict lappend sums [register_tap $gate] [$gate getName] [clock_arrival $pin]
+    }
+  }
+  set means [dict create]
+  dict for {tap pairs} $sums {
+    set gates [dict create]
+    foreach {gate latency} $pairs {
+      dict lappend gates $gate $latency
+    }
+    dict for {gate latencies} $gates {
+      dict set means $tap $gate [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    }
+  }
+  return $means
+}
+
+# Delay the early members of a group by chains of delay cells at the given
+# pins, sized from the step that each first one gives, until every member
+# lies within half the tolerance of the latest at the start, the target.
+# The first round adds one cell to each early member, which gives its step.
+# A step read under CLOCK_BALANCE_STEP counts as that, and a round adds at
+# most CLOCK_BALANCE_CELLS cells to a member: a step read off a gap that
+# noise hardly moved once put hundreds of cells ahead of one gate, and
+# chasing the latest member moved the target up with each overshoot. The command gives a dict of
+# each member's mean arrival, and pins a dict of the pin to delay for each.
+proc even_out {label arrivals pins} {
+  global CLOCK_DELAY_CELL PARTITION_CLOCK_TOLERANCE PARTITION_CLOCK_ROUNDS CLOCK_BALANCE_STEP CLOCK_BALANCE_CELLS
+  set steps [dict create]
+  set last [dict create]
+  for {set round 0} {$round < $PARTITION_CLOCK_ROUNDS} {incr round} {
+    estimate_parasitics -placement
+    set means [{*}$arrivals]
+    set line "$label:"
+    dict for {member mean} $means {
+      append line [format " %s at %.1f ps," $member $mean]
+    }
+    puts [string trimright $line ,]
+    if {$round == 0} {
+      set target [tcl::mathfunc::max {*}[dict values $means]]
+    }
+    set delayed 0
+    dict for {member mean} $means {
+      set gap [expr {$target - $mean}]
+      if {$gap <= $PARTITION_CLOCK_TOLERANCE / 2.0} {
+        continue
+      }
+      if {[dict exists $last $member]} {
+        lassign [dict get $last $member] last_gap last_count
+        dict set steps $member [expr {max($CLOCK_BALANCE_STEP, ($last_gap - $gap) / double($last_count))}]
+        set count [expr {min($CLOCK_BALANCE_CELLS, max(1, int(round($gap / [dict get $steps $member]))))}]
+      } else {
+        set count 1
+      }
+      set name [string map {. _ [ _ ] _ \\ {}} $member]
+      for {set cell 0} {$cell < $count} {incr cell} {
+        insert_buffer -buffer_cell $CLOCK_DELAY_CELL -load_pins [get_pins [dict get $pins $member]] \
+          -buffer_name ${name}_delay -net_name ${name}_delay_net
+      }
+      dict set last $member [list $gap $count]
+      incr delayed
+    }
+    if {$delayed == 0} {
+      break
+    }
+    detailed_placement
+  }
+}
+
+proc gates_of_tap {tap} {
+  set means [gate_arrivals]
+  return [expr {[dict exists $means $tap] ? [dict get $means $tap] : [dict create]}]
 }
 
 proc tap_arrivals {} {
@@ -158,48 +262,32 @@ proc tap_arrivals {} {
 }
 
 proc balance_clock_sinks {} {
-  global CLOCK_DELAY_CELL PARTITION_CLOCK_TOLERANCE PARTITION_CLOCK_ROUNDS
+  global PARTITION_CLOCK_TOLERANCE PARTITION_CLOCK_ROUNDS
   set block [ord::get_db_block]
   set ::clock_tree_built 1
 
-  # Delay each early tap by a chain of delay cells, sized from the step that
-  # its first one gives
-  set steps [dict create]
-  set last [dict create]
-  for {set round 0} {$round < $PARTITION_CLOCK_ROUNDS} {incr round} {
-    estimate_parasitics -placement
-    set means [tap_arrivals]
-    set line "clock taps:"
-    dict for {tap mean} $means {
-      append line [format " %s registers at %.1f ps," $tap $mean]
+  # Even out the clock gates of each gate tap: a gate whose registers lie
+  # far apart gets a slower tree below it than its neighbours
+  foreach tap {clock_strip_gates clock_north_gates} {
+    set gates [gates_of_tap $tap]
+    if {[dict size $gates] < 2} {
+      continue
     }
-    puts [string trimright $line ,]
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-    set delayed 0
-    dict for {tap mean} $means {
-      set gap [expr {$latest - $mean}]
-      if {$gap <= $PARTITION_CLOCK_TOLERANCE / 2.0} {
-        continue
-      }
-      set step [expr {[dict exists $steps $tap] ? [dict get $steps $tap] : 0.0}]
-      if {[dict exists $last $tap]} {
-        lassign [dict get $last $tap] last_gap last_count
-        set step [expr {max($step, ($last_gap - $gap) / double($last_count))}]
-      }
-      dict set steps $tap $step
-      set count [expr {$step > 0 ? max(1, int(round($gap / $step))) : 1}]
-      for {set cell 0} {$cell < $count} {incr cell} {
-        insert_buffer -buffer_cell $CLOCK_DELAY_CELL -load_pins [get_pins $tap/A] \
-          -buffer_name ${tap}_delay -net_name ${tap}_delay_net
-      }
-      dict set last $tap [list $gap $count]
-      incr delayed
+    set pins [dict create]
+    dict for {gate mean} $gates {
+      dict set pins $gate [[[$block findInst $gate] findITerm CLK] getName]
     }
-    if {$delayed == 0} {
-      break
-    }
-    detailed_placement
+    even_out "clock gates of $tap" [list gates_of_tap $tap] $pins
   }
+
+  # Then the taps
+  set pins [dict create]
+  foreach tap $::CLOCK_TAPS {
+    if {[$block findInst $tap] ne "NULL"} {
+      dict set pins $tap $tap/A
+    }
+  }
+  even_out "clock taps" tap_arrivals $pins
 
   # Bring the partitions to the levels' mean, as the repair of the routed
   # layout measures them: each partition's mean insertion on its routed

@@ -106,6 +106,11 @@ set CLOCK_TAP_BUFFER BUFx16f_ASAP7_75t_R
 # on the extracted wires and mends what moved.
 set PARTITION_CLOCK_TOLERANCE 20
 set PARTITION_CLOCK_ROUNDS 4
+# The taps and the clock gates are evened out the same way, taking each
+# delay cell as at least this many ps and adding at most this many cells to
+# one tap or gate a round (cts_amo_slice.tcl).
+set CLOCK_BALANCE_STEP 15
+set CLOCK_BALANCE_CELLS 6
 # Early partitions get at most this many delay cells ahead of their clock
 # pin, and the cell that drives the pin is sized among the sizes below.
 set PARTITION_CLOCK_CELLS 8
