@@ -210,9 +210,10 @@ PICTURE_WIDTH ?= 640
 PICTURE_STAGE_amo_bank  ?= routed
 PICTURE_STAGE_amo_order ?= routed
 PICTURE_STAGE_amo_slice ?= routed
+PICTURE_STAGE_amo_slice_rev2 ?= routed
 
 .PHONY: pictures
-pictures: $(foreach level,$(LEVELS),doc/images/$(level).png)
+pictures: $(foreach level,$(LEVELS) amo_slice_rev2,doc/images/$(level).png)
 
 doc/images/%.png: build/%/images/$$(PICTURE_STAGE_$$*).png
 	@mkdir -p $(@D)
