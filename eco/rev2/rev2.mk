@@ -100,7 +100,14 @@ rev2_check_env = $(call pnr_env,amo_slice) BUILD_DIR=$(REV2_LEVELS)/amo_slice BL
 # Scan shift through every chain of revision 2's netlist
 rev2-scan-shift: $(REV2_LEVELS)/links.done
 	@test -f $(REV2_BUILD)/final.odb || { echo "scan_shift: no layout of revision 2"; exit 1; }
-	$(call chain_report,$(PNR_PARTITIONS) amo_slice_rev2)
+	$(call chain_report,$(PNR_PARTITIONS))
+	@if [ ! $(REV2_BUILD)/reports/scan_chains.txt -nt $(REV2_BUILD)/5_scan_stitch.odb ] || \
+	    [ $(PNR_FLOW)/scan_chains.tcl -nt $(REV2_BUILD)/reports/scan_chains.txt ]; then \
+	  mkdir -p $(REV2_BUILD)/logs $(REV2_BUILD)/reports; \
+	  echo "pnr: amo_slice_rev2 scan_chains"; \
+	  $(rev2_env) $(PNR) $(PNR_FLOW)/scan_chains.tcl > $(REV2_BUILD)/logs/scan_chains.log 2>&1 \
+	    || { tail -20 $(REV2_BUILD)/logs/scan_chains.log; exit 1; }; \
+	fi
 	@$(SCAN_SHIFT) --build $(REV2_LEVELS) amo_slice
 
 # Flat timing of the slice with revision 2's top
