@@ -309,10 +309,13 @@ and its outcome, and "planned" stands where nothing has run yet.
        net is held as special wiring and M6 and M7 are closed around the
        change; a net that gains or loses a pin keeps its wiring and gets a
        branch; the routed wiring is spliced back.
-     - ``[frozen]`` of the revision 2 sign-off with M6 to M9 and V5 to V8
-       under ``layers``; ``make rev2-compare`` and its three cases
-     - M6 to M9 and V5 to V8 unchanged, the 43 touched nets alone rewired;
-       the compare fails on each case (runs, revision 2 ECO).
+     - At ``9b5e370``: ``[frozen]`` of the revision 2 sign-off with M6 to M9
+       and V5 to V8 under ``layers``; ``make rev2-compare`` and its three
+       cases. The revision 2 layout that ships is routed in full from its own
+       netlist, so the case does not arise there.
+     - At ``9b5e370``, M6 to M9 and V5 to V8 unchanged, the 43 touched nets
+       alone rewired; the compare fails on each case (release 1.3 run record,
+       Register interface revision 2: metal-only ECO of layout top 31).
    * - DR-28
      - A counter test written for revision 2 expects the counters to stop
        after ``hresetn`` alone, since ``CTRL`` then reads 1. Only the hclk
@@ -330,9 +333,14 @@ and its outcome, and "planned" stands where nothing has run yet.
      - serious
      - The tracer follows an AO22 whose other input of the pair is on the
        scan enable, through buffers, into a D pin.
-     - ``make rev2-scan-shift`` and ``make rev2-scan-shift-cases``
-     - Chain 24 traced with 64 registers and every chain shifts; the shift
-       fails against the base's chain report.
+     - At ``9b5e370``: ``make rev2-scan-shift`` and
+       ``make rev2-scan-shift-cases``. On the layout that ships,
+       ``error_seen`` is a scan flop that the flow stitches, and
+       ``make rev2-scan-shift`` shifts every chain of revision 2's netlist.
+     - At ``9b5e370``, chain 24 traced with 64 registers and every chain
+       shifts; the shift fails against the base's chain report (release 1.3
+       run record, Register interface revision 2: metal-only ECO of layout
+       top 31).
    * - DR-30
      - The lock check runs inside the patched copy, whose ``tb/`` differs
        from the locked bench, so it fails or, with the copy's files locked,
@@ -348,7 +356,11 @@ and its outcome, and "planned" stands where nothing has run yet.
        first recorded run of the ECO is judged against nothing and any drift
        from layout top 31 passes.
      - moderate
-     - The revision 2 configuration states goals within 2% of layout top 31's
-       recorded figures (2% of the period for a slack) and exact cell counts.
-     - ``goals`` of the revision 2 sign-off
-     - Passes (runs, revision 2 ECO).
+     - The revision 2 configuration of release 1.3 stated goals within 2% of
+       layout top 31's recorded figures (2% of the period for a slack) and
+       exact cell counts.
+     - At ``9b5e370``: ``goals`` of the revision 2 sign-off. The layout that
+       ships is no ECO of a recorded layout, and its sign-off holds the top's
+       own limits and goals.
+     - At ``9b5e370``, passes (release 1.3 run record, Register interface
+       revision 2: metal-only ECO of layout top 31).

@@ -12,7 +12,11 @@ Hand-off views
 
 The Makefile builds every view from a clean checkout: ``make layout`` lays
 out the partitions and then the top, and writes each level's views to
-``build/views/LEVEL/`` (``make views-LEVEL`` for one level). The files are
+``build/views/LEVEL/`` (``make views-LEVEL`` for one level). Beside the top
+it lays out register interface revision 2, the released function, as the
+top's variant ``amo_slice_rev2``, and writes its views, under the top's file
+names, to ``build/views/amo_slice_rev2/`` (``make views-amo_slice_rev2``).
+The files are
 ``LEVEL.gds``, ``LEVEL.lef``, ``LEVEL_slow.lib``, ``LEVEL_typical.lib``,
 ``LEVEL_fast.lib``, ``LEVEL.v``, ``LEVEL.spef``, the level's SDC files and
 ``LEVEL.pins``, which lists each edge's pins in order (north and south west
@@ -40,15 +44,18 @@ to east, east and west south to north) with layer and place.
        across the hierarchy
    * - SDC
      - the slice's constraints for the modes ``func`` and ``shift``, with the
-       partitions' port budgets
+       partitions' port budgets. They derate the SRAM macros by 10%, so that
+       flat timing with the SPEF times the macros as the partitions' sign-off
+       does
    * - pin order
      - the order of the pins along each edge
 
 Each file of ``build/views/LEVEL/`` comes from ``make views-LEVEL``, which
 first builds the level's layout if it is not up to date; ``make layout``
-makes all three levels' views, and ``make signoff`` makes them and then
-signs each level off. ``partition_budgets.sdc`` stands beside each
-partition's views, with the budgets that its SDC files apply.
+makes all three levels' views and revision 2's, and ``make signoff`` makes
+them and then signs each level and revision 2's top off.
+``partition_budgets.sdc`` stands beside each partition's views, with the
+budgets that its SDC files apply.
 
 The SPEF is one file for all three corners: the kit's extraction rules have
 a single corner, and the sign-off runs' SS, TT and FF files from those rules
@@ -163,16 +170,21 @@ has two ``DFFHQNx1`` flip-flops, two each of ``NAND2x1``, ``NOR2x1``,
 ``INVx1`` and ``BUFx2``, and one ``AO22x1``, which serves as a 2:1 mux with
 one of the group's inverters on its select. A ``TIELOx1`` in the middle of
 each group holds every input low, the flip-flops' clocks included, on the
-net ``spare_GROUP_low``. The groups stand along the south strip, the north
-band and the row channels between the banks, at a pitch of at most 80 um,
-so that every cell of the top's logic lies within 42.7 um of a group's
-centre on layout top 31 (``scripts/spare_cells.py``). The combinational
-spares are held from repair (dont_touch); the flip-flops are not clocked,
-so the clock tree and the scan chains leave them. To use a cell, you cut
-its inputs from the tie net and wire them in metal; a flip-flop also needs
-a clock leaf beside it, since no clock net reaches it.
+net ``spare_GROUP_low``. The flow places the groups on both top layouts,
+revision 1's and revision 2's, and neither uses a spare. The groups stand
+along the south strip, the north band and the row channels between the
+banks, at a pitch of at most 80 um, so that every cell of the top's logic
+lies within 42.7 um of a group's centre on layout top 31
+(``scripts/spare_cells.py``). The combinational spares are held from repair
+(dont_touch); the flip-flops are not clocked, so the clock tree and the scan
+chains leave them. To use a cell, you cut its inputs from the tie net and
+wire them in metal; a flip-flop also needs a clock leaf beside it, since no
+clock net reaches it.
 
-.. list-table:: Spare groups on layout top 31, centres of their cells (um)
+``python3 scripts/spare_cells.py build/amo_slice/final.def`` lists the groups
+of the present layout.
+
+.. list-table:: Spare groups as placed on layout top 31 (release 1.2), centres of their cells (um)
    :header-rows: 1
    :widths: 12 40 24 24
 
@@ -261,44 +273,9 @@ a clock leaf beside it, since no clock net reaches it.
      - 480.4
      - 141.1
 
-Register interface revision 2 (``eco/rev2``, layout ``amo_slice_rev2``) puts
-17 of the 240 spares to use, all in the north band's groups 8 to 10 beside
-the AHB slave, and leaves the other 17 groups whole. The table lists them by
-group and kind, as the ECO's patch stage reports them
-(``build/amo_slice_rev2/reports/spare_patch.txt``). The spare flip-flop
-``spare_9_dff_0`` carries the RTL name ``u_ahb.error_seen$_SDFFE_PP0P_`` on
-the ECO's layout.
-
-.. list-table:: Spares used by revision 2 and spares left
-   :header-rows: 1
-   :widths: 10 48 42
-
-   * - Group
-     - Used (kind: role)
-     - Left
-   * - 8
-     - NAND2x1 ×2: next state of ``error_seen``; INVx1: inverted scan
-       enable; AO22x1: scan mux of ``error_seen``; BUFx2: drive of the mux
-       output back to the flip-flop
-     - DFFHQNx1 ×2, NOR2x1 ×2, INVx1, BUFx2
-   * - 9
-     - DFFHQNx1: ``error_seen``; AO22x1: ``STATUS[2]`` read data;
-       NAND2x1 ×2: ``CTRL[1]`` reset, hold of ``error_seen``; NOR2x1: clear
-       of ``error_seen``; INVx1 ×2: ``CTRL[1]``, ``error_seen`` read; BUFx2
-       ×2: drive of the hold term to group 8, hold delay of ``ring_in[3]``
-       into ``u_ring.stage1[3]``
-     - DFFHQNx1, NOR2x1
-   * - 10
-     - NAND2x1 and INVx1: ``CTRL_CORE[1]`` reset; BUFx2: drive of the result
-       back
-     - DFFHQNx1 ×2, NAND2x1, NOR2x1 ×2, INVx1, AO22x1, BUFx2
-   * - 0 to 7, 11 to 19
-     - none
-     - all 12 cells of each group
-
-Group 10's AO22x1 is left because the router found no clean access to its
-B pins for two different nets beside the held wires there; it still serves
-a gate whose B pins share one net.
+Release 1.3 made revision 2 as a metal-only ECO of layout top 31 from these
+spares. The cells that it used are listed in its run record (Register interface
+revision 2: metal-only ECO of layout top 31, in the runs folder).
 
 
 Partition budgets

@@ -857,9 +857,9 @@ Register interface revision 2
 -----------------------------
 
 Revision 2 of the register interface changes the AHB-Lite slave alone. It is
-made as a metal-only ECO of release 1.2, wired from the top's spare cells, so
-that the released layout keeps every cell and its place. The banks, the
-ordering partition, the request port, the ring and the counters are those of
+laid out from its own netlist with the top's floorplan and flow, so that the
+outline and the ports are those of revision 1. The banks, the ordering
+partition, the request port, the ring and the counters are those of
 revision 1. Everything above holds for revision 2 except what this section
 changes.
 

@@ -482,6 +482,82 @@ within 5% of the period (62.5 ps) of the mean clock arrival, and the port
 budgets, which count from that mean, need no allowance for insertion delay.
 ``hclk`` has a local tree in the north band, where all its registers are.
 
+Every enabled register group of 16 bits or more, at every level, loads on a
+gated clock behind ``clock_gate``, the kit's ICG cell, with the test enable on
+``scan_en``. Smaller enabled groups keep a hold multiplexer, and the ring's
+registers are never gated. The bank holds 10 gates, the ordering partition 4
+and the top 14. ``make clock-gates`` fails when a level holds no clock gate or
+a gate's test enable is not ``scan_en``.
+
+.. list-table:: Clock gates of the ordering partition and the top
+   :header-rows: 1
+   :widths: 14 26 36 10 14
+
+   * - Unit
+     - Gate
+     - Registers
+     - Bits
+     - Enable
+   * - ``u_order``
+     - ``u_record_gate``
+     - record register
+     - 681
+     - ``select_valid``
+   * - ``u_order``
+     - ``u_response_gate``
+     - response output register
+     - 530
+     - ``record_rsp``
+   * - ``u_order``
+     - ``u_wake_gate``
+     - the wake's read state and the early reissue outputs
+     - 18
+     - ``record_wake``
+   * - ``u_order``
+     - ``u_reissue_gate``
+     - reissue register
+     - 677
+     - ``read_pending``
+   * - ``u_request``
+     - ``u_hold_gate``
+     - reissue hold register
+     - 675
+     - ``hold_enable``
+   * - ``u_request``
+     - ``u_head_gate``, ``u_spare_gate``
+     - the input buffer's two entries
+     - 671 each
+     - their load conditions
+   * - ``u_counters``
+     - one for each of the nine counters
+     - the counter
+     - 32 each
+     - its event, the clear or reset
+   * - ``u_counters``
+     - ``u_read_gate``
+     - read data
+     - 32
+     - ``count_read_req``
+   * - ``u_ahb``
+     - ``u_read_gate``
+     - core-domain read data
+     - 32
+     - ``read_load``
+
+A root buffer at the clock port drives four taps of the top's tree: one among
+the south strip's ungated registers, one among the north band's ungated
+registers, which also feeds the partitions, one for the clock gates that
+placement puts in the strip and one for those in the north band. The tree
+builder builds a tree below each tap and below each gate's output. It does
+not balance a gated branch against a free one, so two steps even them out
+after it, each with delay cells ahead of the early members until they lie
+within 10 ps of the latest one at the start: first the gates of each gate tap,
+by the mean of the registers behind each, then the taps, each register
+counted under the tap that its clock comes from. The first step is needed
+because a few of the hold register's flip-flops stand in the north band, and
+the tree below its gate came out 107 ps slower than the input buffer's. The
+partitions are then balanced to the levels' mean.
+
 Routing moves the partitions' clock pins' arrivals, so the repair of the
 routed top balances the levels again on the extracted wires. It takes each
 partition's mean insertion at the slew of its pin from the partition's
@@ -494,9 +570,6 @@ this changes are timed on estimates, so where the extracted wires leave the
 levels apart again, a second round balances them on those wires. On layout
 top 29 every level's mean lies within 2.9 ps of the slice's, in the flow's
 own timing at SS.
-
-Clock gates are the kit's ICG cell behind ``clock_gate``, with the test enable
-on ``scan_en``. The ring's registers are never gated.
 
 The crossings between the clocks are the reset synchronizers, the ``CTRL``
 write handshake from ``hclk`` to the core, the read handshake for
@@ -1102,24 +1175,25 @@ Revision 2 of the register interface changes the AHB-Lite slave alone: the ID
 reads 32'h414D_4F02, ``CTRL`` and its core copy reset to 1 so that the
 counters count only once software enables them, and ``STATUS[2]`` holds a
 sticky flag of every ERROR response (Biyar-AMO slice interface, section Register
-interface revision 2). It is made as a metal-only ECO of release 1.2, because
-the released top is signed off and its partitions' GDS is final: every cell
-of layout top 31, its place and the fill stay as they are, the change is
-wired from the top's spare cells on M1 to M5, and M6 to M9 with their vias
-keep the base's masks. The frozen RTL and testbench of revision 1 stay in
-``rtl/`` and ``tb/``, so that make still rebuilds layout top 31. Revision 2
-lives as patches in ``eco/rev2``, which make applies to a copy, and has its
-own sign-off configuration, ``signoff/amo_slice_rev2.toml``.
+interface revision 2). Revision 2 is the released function.
 
-The patch takes the slave's existing nets where they carry what it needs:
-the data phase's next state gives the start of an ERROR response (the edge
-after which the state is ERROR), the local read decode gives the STATUS read,
-and two rewired gates give the new ID bits without a cell. The flag's
-register is a spare ``DFFHQNx1`` that joins the ``hclk`` chain [24] through a
-spare ``AO22x1`` as its scan mux, so that chain 24 holds 64 registers in
-revision 2.
-One more spare buffer delays the ring's input 3 into its first stage,
-whose hold the coupling of a new wire to a clock trunk had reduced.
+The frozen RTL and the locked testbench of revision 1 stay in ``rtl/`` and
+``tb/``. Revision 2 lives as patches in ``eco/rev2`` (``rtl.patch`` and
+``tb.patch``), which make applies to a copy. Its netlist is synthesized from
+that copy with the top's options and laid out through the top's whole flow as
+a layout variant of the top, with the same floorplan, settings and scripts, in
+``build/amo_slice_rev2`` (``make layout-rev2``). Both tops, ``amo_slice``
+(revision 1) and ``amo_slice_rev2``, are laid out and signed off. Revision 2
+has its own sign-off configuration, ``signoff/amo_slice_rev2.toml``, with the
+top's limits and no ``[frozen]`` table.
+
+Release 1.3 made revision 2 as a metal-only ECO of layout top 31, wired from
+the top's spare cells. Its patch (``eco/rev2/spares.txt``), its stages
+(``flow/spare_patch.tcl``, ``flow/eco_route.tcl``, ``flow/eco_final.tcl``),
+the scripts ``scripts/eco_def.py`` and ``scripts/eco_picture.py`` and their
+cases stay in the tree but are not built. They run at commit ``9b5e370`` (tag
+``v1.3``), and their run record describes that layout (Register interface
+revision 2: metal-only ECO of layout top 31, in the runs folder).
 
 
 Verification

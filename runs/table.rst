@@ -714,3 +714,73 @@ the utilization of the core. The inputs are the working tree on top of
      - as top 31, 17 spares in use
      - group 9's last buffer on ``ring_in[3]``; 43 nets rewired on M1 to M5;
        flat hold at SS +7.1 ps
+   * - order 9
+     - ``74c1542``, clock gates in the ordering partition
+     - ``final``
+     - 55.4
+     - 0
+     - 13.9
+     - 0
+     - 0
+     - 1,697.6 (50.8%)
+     - 4 gates; 5,230 cells synthesized against 7,143
+   * - top g1
+     - clock gates at the top, no tree below them
+     - ``8_route``
+     - -1101.6
+     - -742,051.8
+     - -1757.4
+     - 0
+     - -
+     - -
+     - hold repair stopped at 9,103 buffers (RSZ-0060)
+   * - top g2
+     - one tap for all 14 gates
+     - ``final``
+     - 26.8
+     - 0
+     - 14.5
+     - 0
+     - 0
+     - -
+     - registers behind gates at 692 ps at the tree stage
+   * - top g3
+     - a gate tap each for the strip and the north band
+     - ``final``
+     - 94.1
+     - 0
+     - 15.1
+     - 0
+     - 0
+     - -
+     - sign-off port skew 66.3 ps at ``u_request.hold[220]``
+   * - top g5
+     - gates of each tap evened out, the target the latest member
+     - ``final``
+     - 64.5
+     - 0
+     - 15.2
+     - 0
+     - 0
+     - -
+     - levels at 739 ps; revision 2 +28.4 ps
+   * - top 32
+     - ``4ebb18c``; ``make signoff`` in a fresh clone
+     - ``final``
+     - 82.7
+     - 0
+     - 14.8
+     - 0
+     - 0
+     - 2,960.3 (67.1%), 22,129 logic cells and 240 spares
+     - gates evened out to a fixed target; levels at 633 ps
+   * - top 32 rev2
+     - ``4ebb18c``; ``make signoff`` in a fresh clone
+     - ``final``
+     - 53.2
+     - 0
+     - 15.1
+     - 0
+     - 0
+     - 22,089 logic cells and 240 spares
+     - revision 2 from its own netlist; levels at 589 ps
