@@ -42,6 +42,9 @@ What changed
 * Own checks: ``make clock-gates`` fails on a level without clock gates; on
   the netlists of release 1.3 it fails at the ordering partition and the top.
 
+CI (``.ci/run``) in a fresh clone of ``050386c`` with an empty HOME: 16 of
+16 steps passed in 470 s.
+
 Figures
 -------
 

@@ -279,6 +279,9 @@ figures, flat timing and the summed IR drop (12 of 12 on each top) all pass.
 ``rev2-scan-shift`` stopped on a make fault before simulating; after
 ``38db850`` it passes in the same clone, 25 of 25 chains.
 
+CI (``.ci/run``) in a fresh clone of ``050386c`` with an empty HOME: 16 of
+16 steps passed in 470 s.
+
 Not done: no ECO for revision 2's flat hold at FF (+0.2 ps, ``req_data[493]``
 into ``u_request.skid_spare[557]``); no DRC draws beyond the recorded ones;
 no ``--release`` run, which the open item bars.
