@@ -94,7 +94,8 @@ Open items
 * Flat hold at FF on revision 2's layout is +0.2 ps, from ``req_data[493]``
   into ``u_request.skid_spare[557]``; no ECO was tried.
 * The DRC deck sampled 287 of each top's 1,431 windows in the recorded runs;
-  no further draws were run on these layouts.
+  a draw of seed 2 on revision 2 brought it to 426, all clean. The other
+  windows were not checked.
 * The bank's final DEF differs from release 1.2's checksum with the same
   netlist, flow and tool versions; the flow of release 1.3 gives the same
   new DEF on this machine.

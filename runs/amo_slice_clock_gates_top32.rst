@@ -283,5 +283,7 @@ CI (``.ci/run``) in a fresh clone of ``050386c`` with an empty HOME: 16 of
 16 steps passed in 470 s.
 
 Not done: no ECO for revision 2's flat hold at FF (+0.2 ps, ``req_data[493]``
-into ``u_request.skid_spare[557]``); no DRC draws beyond the recorded ones;
+into ``u_request.skid_spare[557]``); one DRC draw beyond the recorded ones,
+seed 2 on revision 2 (clean, 426 of 1,431 windows checked with the recorded
+one, runs/drc_windows_top32_rev2.txt), none on revision 1 or the partitions;
 no ``--release`` run, which the open item bars.

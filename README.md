@@ -86,7 +86,7 @@ revision 1's figure follows revision 2's where they differ.
 | outline | 2:1, long side south | 520.704 x 260.352 um, frozen | floorplan |
 | clock gating at both levels | gates with the test enable on `scan_en` | bank 10, ordering partition 4, top 14 | `make clock-gates` |
 | cells | about 113,000 placed | 76,613 synthesized; 123,507 placed (top 22,324 with 240 spare cells, bank 21,617 four times, ordering partition 14,715; fill and taps left out) | whole sign-off runs |
-| DRC and router violations | none | 0 and 0 at every level; the deck ran on 287 of each top's 1,431 windows of about 10 um, 36 of the bank's 180 and 40 of the ordering partition's 200 | whole sign-off runs |
+| DRC and router violations | none | 0 and 0 at every level; the deck ran on 287 of each top's 1,431 windows of about 10 um, 36 of the bank's 180 and 40 of the ordering partition's 200; on revision 2, with the draw of seed 2, on 426 of 1,431 ([runs/drc_windows_top32_rev2.txt](runs/drc_windows_top32_rev2.txt)) | whole sign-off runs; `--only drc --seed 2` |
 | power, sustained workload at TT | (none) | 156.8 mW (157.4 mW) for the slice with its partitions, 139.3 mW of it in the partitions | top's whole sign-off run |
 
 Open items and limits:
@@ -109,8 +109,10 @@ Open items and limits:
   other tap and the partitions are delayed to them.
 * The ordering partition's clock skew over its registers is 72.7 ps, its
   farthest register 61.7 ps from the mean against the level figures' 62.5 ps.
-* The DRC deck samples a fifth of each level's windows; only the recorded
-  draws ran on layout top 32 and order 9.
+* The DRC deck samples a fifth of each level's windows. On revision 2's top the
+  recorded run and the draw of seed 2 checked 426 of the 1,431 windows, all
+  clean; on revision 1's top and the partitions only the recorded draws ran.
+  The other windows were not checked.
 * The bank's final DEF (`7a06fb490f58`) differs from release 1.2's bank 12
   (`f13e89a116af`) although its netlist, flow and tool versions are the same;
   the flow of `9b5e370` gives the same new DEF on this machine.
