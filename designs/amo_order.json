@@ -24,7 +24,6 @@
     "top": "amo_slice_tb",
     "files": [
       "rtl/synchronizer.sv",
-    "rtl/clock_gate.sv",
       "rtl/clock_gate.sv",
       "rtl/amo_bank_waiters.sv",
       "rtl/amo_bank_execute.sv",
