@@ -59,7 +59,7 @@ budgets that its SDC files apply.
 
 The SPEF is one file for all three corners: the kit's extraction rules have
 a single corner, and the sign-off runs' SS, TT and FF files from those rules
-are equal (same checksum on layout top 28).
+are equal (one checksum for each level in the recorded run of layout top 32).
 
 Timing figures that rest on the SRAM macros come from a typical-only view and
 are estimates.
@@ -75,10 +75,11 @@ enters on the west edge and leaves on the east edge, both near the north
 corner, from y = 238.3 to 259.3 um (232.4 to 259.3 um before release 1.2). Its budgets (625 ps in, 650 ps out) allow for distant neighbours.
 AHB-Lite, the clocks and the resets are on the north edge about the
 centre. The scan ports are on the north edge too, each partition's above its
-own scan pins (layouts top 30 and 31): bits 0 to 7 (``u_bank0`` and ``u_bank1``) at
+own scan pins: bits 0 to 7 (``u_bank0`` and ``u_bank1``) at
 x = 153.5 to 163.1 um, bits 8 to 15 (``u_bank2`` and ``u_bank3``) at 357.0 to
 366.6 um, bits 16 to 19 (``u_order``) at 265.0 to 269.8 um, and ``scan_en``
-with the top's own chains, bits 20 to 24, at 270.4 to 277.0 um. The pin
+with the top's own chains, bits 20 to 24, at 270.4 to 277.0 um. These are
+the places on layout top 32, equal for both revisions. The pin
 order file of the views gives each pin's place. The slice uses M1 to M7 for
 signals and M8 and M9 for power.
 
@@ -94,17 +95,23 @@ deliver ``core_clk`` to the slice's clock pin early by that insertion delay,
 as for any hardened block. The response port has no ready signal, so the
 fabric must take one response in every cycle.
 
-On layout top 31 the mean arrival of ``core_clk`` at the slice's registers
-is 558.5 ps at SS, 402.6 ps at TT and 311.6 ps at FF from the clock port,
-and that of ``hclk`` 120.3 ps at SS (the top's whole sign-off run). At each
+On layout top 32 the mean arrival of ``core_clk`` at the top's registers
+is 573.9 ps at SS, 413.1 ps at TT and 319.9 ps at FF from the clock port on
+revision 2 (621.4, 448.4 and 348.2 ps on revision 1), and that of ``hclk``
+128.2 ps at SS (120.7 ps), from the top's whole sign-off runs. At each
 partition's boundary the top's tree delivers the clock so that the
-partition's registers, 221.3 ps (bank) and 307.5 ps (ordering partition)
+partition's registers, 221.3 ps (bank) and 323.6 ps (ordering partition)
 after its clock pin at SS, switch with the top's: flat at SS, every level's
-mean lies within 9.7 ps of the slice's mean of 548.8 ps (``u_order``
-543.0 ps, the top's own registers 558.5 ps). The top's tree stage already
-balances the levels this way, by each partition's mean insertion on its
-routed layout at the slew of its clock pin, and the repair of the routed
-top found them within 4.2 ps of the mean and added no cell.
+mean lies within 4.8 ps of the slice's mean of 572.7 ps on revision 2
+(``u_bank1`` 567.9 ps to ``u_order`` 575.1 ps), and within 8.3 ps of
+621.5 ps on revision 1 (``u_order`` 613.2 ps to ``u_bank0`` 624.6 ps). The
+top's tree stage already balances the levels this way, by each partition's
+mean insertion on its routed layout at the slew of its clock pin; the repair
+of the routed top found them within 8.0 ps (7.1 ps) of the mean and moved
+one partition's clock pin along its branch, ``u_bank3`` with one delay cell
+added on revision 2 and ``u_order`` on revision 1. The figures come from
+the recorded run of layout top 32 (Sign-off of layout top 32, in the run
+folder).
 
 
 Resets
@@ -140,7 +147,8 @@ Write-data ring
 The 576-bit write-data ring passes through two register stages, each a
 column of 576 flip-flops placed by script in the north band (cell outlines
 from y = 238.4 to 259.2 um): stage 1 at x = 165.3 to 183.9 um and stage 2,
-whose outputs are ``ring_out``, at x = 339.2 to 357.2 um (layout top 31). ``ring_in`` enters
+whose outputs are ``ring_out``, at x = 339.2 to 357.2 um (layout top 32, both
+revisions). ``ring_in`` enters
 on the west edge and ``ring_out`` leaves on the east edge, so the ring adds
 two cycles of latency and each leg is about 173 um. Its port budgets are
 625 ps in and 650 ps out from the mean clock arrival.
@@ -152,10 +160,12 @@ Power
 ``VDD`` and ``VSS`` are reached on the slice's M9 mesh. The slice spends its
 own 2.5% of static drop per rail internally, 1.75% at its top level and
 0.75% inside each partition, so your grid must hold the supply at the slice's
-M9 pins. On layout top 31 the top's drop is 0.77% on VDD and 0.91% on VSS
-with the chip's bumps as sources, each partition's own is 0.21% (bank) and
-0.42% (ordering partition), and the two added at each instance come to at
-most 1.11% (``u_bank1``, VSS; ``make ir-levels``). Each partition's M7 straps
+M9 pins. On layout top 32 the top's drop with the chip's bumps as sources
+is 0.87% on VDD and 0.94% on VSS on revision 2 (1.03% and 1.12% on
+revision 1), each partition's own is 0.21% (bank) and 0.46% on VDD and
+0.63% on VSS (ordering partition), and the two added at each instance come
+to at most 1.14% (``u_order``, VSS, on both revisions; ``make rev2-ir-levels``
+and ``make ir-levels`` in the recorded run). Each partition's M7 straps
 continue the top's core grid, so that the top's wires over the partitions
 meet no strap end at their edges. The 26 SRAM macros take about 56.5 mW at full load, and the logic's
 power is given with the hand-off from the sustained workload's activity.
@@ -174,7 +184,7 @@ net ``spare_GROUP_low``. The flow places the groups on both top layouts,
 revision 1's and revision 2's, and neither uses a spare. The groups stand
 along the south strip, the north band and the row channels between the
 banks, at a pitch of at most 80 um, so that every cell of the top's logic
-lies within 42.7 um of a group's centre on layout top 31
+lies within 42.6 um of a group's centre on layout top 32, in both revisions
 (``scripts/spare_cells.py``). The combinational spares are held from repair
 (dont_touch); the flip-flops are not clocked, so the clock tree and the scan
 chains leave them. To use a cell, you cut its inputs from the tie net and
@@ -184,7 +194,7 @@ clock net reaches it.
 ``python3 scripts/spare_cells.py build/amo_slice/final.def`` lists the groups
 of the present layout.
 
-.. list-table:: Spare groups as placed on layout top 31 (release 1.2), centres of their cells (um)
+.. list-table:: Spare groups as placed on layout top 32, both revisions, centres of their cells (um)
    :header-rows: 1
    :widths: 12 40 24 24
 
@@ -194,87 +204,87 @@ of the present layout.
      - y
    * - 0
      - south strip
-     - 38.8
-     - 22.6
+     - 38.6
+     - 22.4
    * - 1
      - south strip
-     - 112.9
-     - 22.6
+     - 112.7
+     - 22.4
    * - 2
      - south strip
-     - 186.9
-     - 22.6
+     - 186.7
+     - 22.4
    * - 3
      - south strip
-     - 261.0
-     - 22.6
+     - 260.8
+     - 22.4
    * - 4
      - south strip
-     - 335.1
-     - 22.6
+     - 334.9
+     - 22.4
    * - 5
      - south strip
-     - 409.1
-     - 22.6
+     - 408.9
+     - 22.4
    * - 6
      - south strip
-     - 483.2
-     - 22.6
+     - 483.0
+     - 22.4
    * - 7
      - north band
-     - 38.8
-     - 248.8
+     - 38.6
+     - 248.7
    * - 8
      - north band
-     - 112.9
-     - 248.8
+     - 112.7
+     - 248.7
    * - 9
      - north band
-     - 186.9
-     - 248.8
+     - 186.7
+     - 248.7
    * - 10
      - north band
-     - 261.0
-     - 248.8
+     - 260.8
+     - 248.7
    * - 11
      - north band
-     - 335.1
-     - 248.8
+     - 334.9
+     - 248.7
    * - 12
      - north band
-     - 409.1
-     - 248.8
+     - 408.9
+     - 248.7
    * - 13
      - north band
-     - 483.2
-     - 248.8
+     - 483.0
+     - 248.7
    * - 14
      - row channel, west
-     - 41.1
-     - 141.1
+     - 40.9
+     - 140.9
    * - 15
      - row channel, west
-     - 104.6
-     - 141.1
+     - 104.4
+     - 140.9
    * - 16
      - row channel, west
-     - 168.2
-     - 141.1
+     - 168.0
+     - 140.9
    * - 17
      - row channel, east
-     - 353.3
-     - 141.1
+     - 353.1
+     - 140.9
    * - 18
      - row channel, east
-     - 416.9
-     - 141.1
+     - 416.6
+     - 140.9
    * - 19
      - row channel, east
-     - 480.4
-     - 141.1
+     - 480.2
+     - 140.9
 
-Release 1.3 made revision 2 as a metal-only ECO of layout top 31 from these
-spares. The cells that it used are listed in its run record (Register interface
+Release 1.3 made revision 2 as a metal-only ECO of layout top 31 from that
+layout's spares. The cells that it used are listed in its run record (Register interface
 revision 2: metal-only ECO of layout top 31, in the runs folder).
 
 
@@ -362,8 +372,9 @@ top's arrival at the partition's clock pin plus the partition's mean
 insertion from that pin, each midway between early and late arrival. The
 insertion is measured in the partition's own routed layout, over the
 registers that ``at_mean_arrival`` counts, with the clock pin driven at the
-slew that the top gives it, as the timing views are written. On layout top 11
-this came within 1.3 ps of the registers' mean in flat timing at every bank.
+slew that the top gives it, as the timing views are written. On layout top 32
+this came within 1.2 ps (revision 2) and 1.5 ps (revision 1) of the
+registers' mean in flat timing at every partition.
 The partition's own SDC drives the clock pin through ``BUFx2_ASAP7_75t_R``,
 which puts its registers 9 to 24 ps later, and is therefore not used here.
 Where an output feeds the other partition, the time beyond the pin includes
@@ -393,14 +404,15 @@ back. Before the clock tree is built they count from the clock's edge. The
 flow asks 10 ps beyond each budget, and 30 ps more at the outputs that end
 in the top, for the shared clock path that the timer credits and the check
 does not. Since the tree stage already balances the levels as the routed
-layout has them, no later stage lays buffers or delay cells on a budget path
-that a later one takes out: on layout top 31 the repair of the routed top
-took out none (flow/budget_repair.tcl). Each partition's scan ports stand on
+layout has them, later stages seldom lay buffers or delay cells on a budget
+path that a later one takes out: on layout top 32 the repair of the routed
+top took out none on revision 2 and one buffer, at one pin, on revision 1
+(flow/budget_repair.tcl). Each partition's scan ports stand on
 the north edge above its scan pins (section Pins).
 
-.. list-table:: Margin of each port group on layout top 31, budget less the top's worst pin (ps)
+.. list-table:: Margin of each port group on layout top 32, budget less the top's worst pin (ps), revision 2 (revision 1)
    :header-rows: 1
-   :widths: 28 12 12 12 12 12
+   :widths: 28 14 14 14 14 14
 
    * - Ports
      - ``u_bank0``
@@ -409,77 +421,80 @@ the north edge above its scan pins (section Pins).
      - ``u_bank3``
      - ``u_order``
    * - bank ``issue_*`` (in)
-     - 175.6
-     - 190.0
-     - 182.1
-     - 218.1
+     - 240.8 (210.6)
+     - 251.5 (231.9)
+     - 242.1 (226.2)
+     - 283.4 (245.7)
      -
    * - bank ``rec_*`` (out)
-     - 260.2
-     - 266.2
-     - 287.5
-     - 303.3
+     - 261.5 (255.5)
+     - 281.6 (276.3)
+     - 303.4 (299.9)
+     - 272.3 (269.8)
      -
    * - bank ``sweep_busy`` (out)
-     - 458.0
-     - 562.1
-     - 432.6
-     - 447.6
+     - 493.1 (423.9)
+     - 435.9 (303.1)
+     - 299.0 (272.5)
+     - 343.8 (232.7)
      -
    * - ``core_rst_n`` (in)
-     - 120.0
-     - 110.6
-     - 236.2
-     - 138.9
-     - 256.5
+     - 198.5 (183.8)
+     - 200.9 (96.2)
+     - 179.9 (138.0)
+     - 166.7 (123.0)
+     - 234.6 (154.3)
    * - ``scan_in`` (in)
-     - 109.4
-     - 81.1
-     - 137.0
-     - 73.6
-     - 142.9
+     - 152.3 (146.4)
+     - 116.8 (125.3)
+     - 155.8 (117.2)
+     - 90.5 (108.7)
+     - 152.1 (140.8)
    * - ``scan_out`` (out)
-     - 194.9
-     - 149.5
-     - 196.6
-     - 126.1
-     - 207.1
+     - 44.1 (85.6)
+     - 65.4 (103.7)
+     - 48.8 (103.2)
+     - 54.6 (84.2)
+     - 101.4 (164.1)
    * - order ``rec*_*`` (in)
      -
      -
      -
      -
-     - 83.2
+     - 93.2 (76.6)
    * - order ``reissue_*`` (out)
      -
      -
      -
      -
-     - 283.5
+     - 294.3 (275.5)
    * - order ``rsp_*`` (out)
      -
      -
      -
      -
-     - 97.5
+     - 41.8 (61.3)
    * - order ``park_event``, ``wake_event`` (out)
      -
      -
      -
      -
-     - 439.5
+     - 452.3 (646.1)
 
-The figures are those of ``make partition-budgets`` in the fresh clone's
-``make signoff`` of ``bd82c71``, on the sign-off runs' parasitics of all
-three levels (Sign-off of layout top 31, in the run folder). There each
-partition's registers were clocked within 7.4 ps of one another at SS: the
-partitions' means lay at 544.3 ps (``u_order``) to 551.7 ps (``u_bank2``).
+The figures are those of ``make rev2-partition-budgets`` and ``make
+partition-budgets`` in the fresh clone's ``make signoff`` of ``1ee7e80``, on
+the sign-off runs' parasitics of all three levels (Sign-off of layout top
+32, in the run folder). There each partition's registers were clocked within
+7.1 ps of one another at SS on revision 2, the partitions' means from
+569.1 ps (``u_bank1``) to 576.2 ps (``u_bank2``), and within 12.6 ps on
+revision 1, from 613.3 ps (``u_order``) to 625.9 ps (``u_bank0``).
 
-Every budget holds at every place. The smallest margins are the south-east
-and south-west banks' scan inputs (73.6 ps at ``u_bank3``, 81.1 ps at
-``u_bank1``), whose ports stand on the north edge above the north banks'
-scan pins and reach the south banks over the north ones. Release 1.1 left
-15.0 ps there, with delay cells of earlier stages on the path. The record channel between the
+Every budget holds at every place. The smallest margins are ``u_order``'s
+responses (41.8 ps on revision 2 at ``rsp_data[309]``, 61.3 ps on revision 1
+at ``rsp_data[468]``), which run from the ordering partition through the
+top's output buffers to the response pins under the middle of the south
+edge, and on revision 2 the banks' scan outputs (44.1 to 65.4 ps), whose
+ports stand on the north edge. The record channel between the
 banks and ``u_order`` is judged from both sides: each bank's record outputs
 with ``u_order``'s view, and ``u_order``'s record inputs with the banks'
 views. The repair of the routed top reads both budgets at once, which leave
@@ -502,6 +517,9 @@ Known limits
 * The functional constraints hold ``scan_en`` at 0, and the layout tool
   gives a net held constant no slew from its driver, where sign-off's timer
   does. The flow's timing therefore lifts that case analysis, and the two
-  then read within 0.3 ps on the scan enable nets of layout top 30. The
-  repair of the routed top still parts the scan enable tree's far leaves by
-  their geometry, as before the cause was found.
+  then read within 0.3 ps on the scan enable nets of layout top 30, where
+  they were last compared side by side; the flow lifts it in the same way
+  since (flow/load.tcl), and sign-off's electrical check passes every
+  scan enable pin of layout top 32. The repair of the routed top still parts
+  the scan enable tree's far leaves by their geometry, as before the cause
+  was found.
