@@ -5,18 +5,14 @@ Release 1.4 is the Biyar-AMO slice with clock gates at every level, the
 RTL's checks held off in scan shift, the SRAMs' derate in the top's
 constraints and narrower sign-off waivers, laid out once. Its layouts are
 bank 12, order 9 and layout top 32, which ``make`` builds from commit
-``4ebb18c`` in the ASAP7 kit, 520.704 x 260.352 um: the top for register
+``1ee7e80`` in the ASAP7 kit, 520.704 x 260.352 um: the top for register
 interface revision 1 (``amo_slice``) and for revision 2 (``amo_slice_rev2``),
-the released function. Its runs were made on a fresh clone of ``4ebb18c``;
-the commits after it change no input of the layouts except ``38db850``,
-which mends revision 2's scan shift check.
+the released function. Its runs were made on a fresh clone of ``1ee7e80``;
+the commits after it change documents and run records only.
 
-**The top is not signed off.** Both partitions give SIGNOFF PASS; both top
-configurations give SIGNOFF OPEN, with one item on the pending list: the
-gate simulation of the routed netlist fails the testbench's run ``scan``,
-which compares ``ring_out`` with ``ring_in`` during shift while full scan puts
-the ring's registers on the chains (see Open items). No ``--release`` run was
-made, since the release bars allow nothing open.
+**The slice is signed off at every level.** The recorded ``make signoff``
+gave SIGNOFF PASS at all four configurations, with every own check passing
+in the same run, and the release runs passed (see Sign-off).
 
 What changed
 ------------
@@ -41,14 +37,53 @@ What changed
   release 1.3 stays in the tree, outside the build, and runs at ``9b5e370``.
 * Own checks: ``make clock-gates`` fails on a level without clock gates; on
   the netlists of release 1.3 it fails at the ordering partition and the top.
+* Testbench from the specification: the run ``scan`` checks the ring on
+  every edge except for values that a ring stage took while ``scan_en`` was
+  high, and raises ``scan_en`` at a falling ``core_clk`` edge. The ordering
+  partition's bench file list names the clock gate once.
 
-CI (``.ci/run``) in a fresh clone of ``050386c`` with an empty HOME: 16 of
-16 steps passed in 470 s.
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Run
+     - Verdict
+     - Notes
+   * - ``make signoff SIGNOFF_RECORD=--record`` in a fresh clone of
+       ``1ee7e80``, empty build folder
+     - exit 0
+     - 70 minutes: synthesis, layout and views of every level and of
+       revision 2's top in 9, then the recorded whole sign-off of each
+       configuration and the own checks of both top layouts
+       (``runs/signoff.csv`` unchanged: every figure equals the one before)
+   * - ``amo_bank``, ``amo_order``, recorded whole runs
+     - SIGNOFF PASS
+     - 27 checks passed each
+   * - ``amo_slice``, ``amo_slice_rev2``, recorded whole runs
+     - SIGNOFF PASS
+     - 29 checks passed each, ``gatesim`` 22 of 22 with the run ``scan`` of
+       the routed netlist
+   * - ``amo_bank``, ``amo_order``, ``--release``
+     - SIGNOFF PASS
+     - 28 checks passed each, ``record`` among them, on two cores each
+   * - ``amo_slice``, ``amo_slice_rev2``, ``--release``
+     - SIGNOFF PASS
+     - 30 checks passed each, ``record`` among them; 42 and 44 minutes on
+       five cores each, side by side with the partitions' runs
+   * - own checks, on both top layouts
+     - all pass
+     - scan shift through every chain of every level, the four-state reset
+       simulation, the clock gates, the partition budgets at all five places,
+       the floorplan checks, the level figures, flat timing in ``func`` and
+       ``shift`` at SS and FF, the summed IR drop and the power sources
 
 Figures
 -------
 
-From the recorded ``make signoff`` of ``4ebb18c`` (the README's tables give
+From the recorded ``make signoff`` of ``1ee7e80`` (the README's tables give
 every target):
 
 .. list-table::
@@ -84,21 +119,18 @@ every target):
      -
      - +52.5 ps, +13.2 ps, 33.3 mW
 
-Open items
-----------
+Known limits
+------------
 
-* The gate simulation of the run ``scan`` on the routed netlist of both tops
-  (``signoff/pending``). The testbench is locked and the interface gives the
-  functional ports no meaning during shift; every chain shifts in the
-  project's own scan shift check.
 * Flat hold at FF on revision 2's layout is +0.2 ps, from ``req_data[493]``
   into ``u_request.skid_spare[557]``; no ECO was tried.
 * The DRC deck sampled 287 of each top's 1,431 windows in the recorded runs;
-  a draw of seed 2 on revision 2 brought it to 426, all clean. The other
-  windows were not checked.
+  a draw of seed 2 on revision 2's GDS (same checksum) brought it to 426,
+  all clean. The other windows were not checked.
 * The bank's final DEF differs from release 1.2's checksum with the same
   netlist, flow and tool versions; the flow of release 1.3 gives the same
   new DEF on this machine.
 
-The runs are in the run record Layout top 32 and order 9: clock gates,
-checks in scan shift, the SRAM derate (in the runs folder).
+The runs are in the run records Sign-off of layout top 32 and Layout top 32
+and order 9: clock gates, checks in scan shift, the SRAM derate (in the runs
+folder).

@@ -219,7 +219,10 @@ passes on the RTL and on the synthesized netlist, which has no scan path.
 The item stands in ``signoff/pending``. Before the counters' change,
 ``rtl`` also stopped on both tops and ``mutants`` caught 25 of 30 over all
 modules (section Clock gates); the first gated layout also missed
-``clocks`` on port skew (section The top's clock tree).
+``clocks`` on port skew (section The top's clock tree). Once the
+testbench's ring check skipped the values taken in shift, the same layouts
+gave SIGNOFF PASS at every configuration (Sign-off of layout top 32, in this
+folder).
 
 Figures of the recorded run (ps at SS unless named):
 

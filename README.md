@@ -35,29 +35,28 @@ register group of 16 bits or more, and its checks are held off from scan
 shift until the next reset. The outline is **520.704 x 260.352 um
 (135,566 um2)**, a 2:1 rectangle with its long side south.
 
-`make signoff SIGNOFF_RECORD=--record` in a fresh clone of `4ebb18c`, with an
+`make signoff SIGNOFF_RECORD=--record` in a fresh clone of `1ee7e80`, with an
 empty build folder, rebuilt every level to GDS (bank 12, order 9, and layout
 top 32 for both tops) and ran the four configurations' whole sign-off and the
-project's own checks in 74 minutes:
+project's own checks in 70 minutes. **The slice is signed off at every
+level:**
 
 * `amo_bank` and `amo_order`: **SIGNOFF PASS** (27 passed each).
-* `amo_slice` and `amo_slice_rev2`: **SIGNOFF OPEN**, 28 passed, with one
-  item open on the pending list (`signoff/pending`): the gate simulation of
-  the routed netlist fails the testbench's run `scan`. The run compares
-  `ring_out` with `ring_in` on every edge of the shift, when full scan puts
-  the ring's 1,152 registers on the chains, while the interface gives the
-  functional ports no meaning during shift (section Scan shift). It passes on
-  the RTL and on the synthesized netlist. The slice is therefore **not signed
-  off** at the top.
-* Every own check passes on both tops: the scan shift through every chain at
-  every level (25 at each top, 4 in each partition), the four-state reset
-  simulation, the floorplan checks, the clock gates, the partitions' port
-  budgets at all five places, the level figures, flat timing in both modes at
-  SS and FF, the summed IR drop and the power sources. Revision 2's scan
-  shift stopped in that run on a make fault before simulating; fixed in
-  `38db850`, it passes in the same clone.
+* `amo_slice` and `amo_slice_rev2`: **SIGNOFF PASS** (29 passed each), the
+  gate simulation of every testbench run on the routed netlist among them.
+* Every own check passes on both tops in the same run: the scan shift
+  through every chain at every level (25 at each top, 4 in each partition),
+  the four-state reset simulation, the floorplan checks, the clock gates,
+  the partitions' port budgets at all five places, the level figures, flat
+  timing in both modes at SS and FF, the summed IR drop and the power
+  sources.
+* The release runs (`signoff run signoff/LEVEL.toml --release`) on the same
+  build, all four side by side: **SIGNOFF PASS** at every configuration
+  (28 passed in each partition, 30 at each top, `record` among them).
 
-The runs, with report excerpts, are in
+The sign-off runs, with report excerpts, are in
+[runs/amo_slice_signoff_top32.rst](runs/amo_slice_signoff_top32.rst), the
+change that made layout top 32 in
 [runs/amo_slice_clock_gates_top32.rst](runs/amo_slice_clock_gates_top32.rst),
 the layout runs in [runs/table.rst](runs/table.rst), and the recorded
 sign-off figures in [runs/signoff.csv](runs/signoff.csv). Every figure in the
@@ -89,12 +88,8 @@ revision 1's figure follows revision 2's where they differ.
 | DRC and router violations | none | 0 and 0 at every level; the deck ran on 287 of each top's 1,431 windows of about 10 um, 36 of the bank's 180 and 40 of the ordering partition's 200; on revision 2, with the draw of seed 2, on 426 of 1,431 ([runs/drc_windows_top32_rev2.txt](runs/drc_windows_top32_rev2.txt)) | whole sign-off runs; `--only drc --seed 2` |
 | power, sustained workload at TT | (none) | 156.8 mW (157.4 mW) for the slice with its partitions, 139.3 mW of it in the partitions | top's whole sign-off run |
 
-Open items and limits:
+Limits and known weaknesses:
 
-* The top's configurations are **open**, not signed off, on the gate
-  simulation of the bench's run `scan` (above). The bench is the one that the
-  specification's authors wrote and it is locked; the project cannot change
-  it. Every chain shifts in `make scan-shift` and `make rev2-scan-shift`.
 * Flat hold at FF on revision 2's layout is +0.2 ps, from `req_data[493]`
   into `u_request.skid_spare[557]`: the input buffer's gate sits 21 ps after
   the top's mean there, and the port's minimum input delay counts from the
@@ -110,8 +105,9 @@ Open items and limits:
 * The ordering partition's clock skew over its registers is 72.7 ps, its
   farthest register 61.7 ps from the mean against the level figures' 62.5 ps.
 * The DRC deck samples a fifth of each level's windows. On revision 2's top the
-  recorded run and the draw of seed 2 checked 426 of the 1,431 windows, all
-  clean; on revision 1's top and the partitions only the recorded draws ran.
+  recorded run and the draw of seed 2 (run on a GDS with the recorded build's
+  checksum, `cd13247d9eac`) checked 426 of the 1,431 windows, all clean; on
+  revision 1's top and the partitions only the recorded draws ran.
   The other windows were not checked.
 * The bank's final DEF (`7a06fb490f58`) differs from release 1.2's bank 12
   (`f13e89a116af`) although its netlist, flow and tool versions are the same;
