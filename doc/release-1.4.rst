@@ -42,6 +42,9 @@ What changed
   high, and raises ``scan_en`` at a falling ``core_clk`` edge. The ordering
   partition's bench file list names the clock gate once.
 
+CI (``.ci/run``) in a fresh clone of ``dac76ed`` with an empty HOME: 16 of
+16 steps passed in 358 s.
+
 Sign-off
 --------
 

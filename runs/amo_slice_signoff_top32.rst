@@ -185,3 +185,6 @@ From the recorded runs and the own checks above, ps at SS unless named:
 
 The sign-off run's SS, TT and FF parasitics of revision 2's top have one
 checksum (``fa6df79d904e``): the kit's extraction rules have one corner.
+
+CI (``.ci/run``) in a fresh clone of ``dac76ed`` with an empty HOME: 16 of
+16 steps passed in 358 s.
